@@ -111,9 +111,11 @@ module cac_cand (
     end
   end
 
+  // The gate takes the beat's valid, not its hit. The hit is most of the cycle deep, and the gate is
+  // clocked ahead of its flops by the tree below it. Only c1_flagged pushes, so data of a clean beat is unused.
   cac_clock_gate u_c1_gate (
     .clk     (clk),
-    .enable  (flagged | ~rst_n),
+    .enable  (join_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (c1_gclk)
   );
