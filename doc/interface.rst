@@ -169,6 +169,11 @@ bit when one is broken.
   layout rows up to r+10 are complete. The layout stream therefore runs 11 to
   17 rows ahead of the image, counted by the row it is sending, until it ends
   at row last+10. A break sets LEAD_ERROR.
+* The lead rule also sets the gap between swaths, because pix_sos needs layout
+  rows -10 to 10 of its swath complete. At one layout row per line, pix_sos
+  comes at the earliest 14 lines after the last image row of the swath before
+  when the layout led by 17 rows, and 20 lines after it at a lead of 11. The
+  one idle line is a lower bound only.
 * A row has exactly 64 beats on consecutive cycles, and a layout row exactly 66
   beats. pix_sol inside a row, a missing beat inside a row, a layout row of
   another length, or pix_sos while a swath is already open set FRAME_ERROR.
@@ -177,7 +182,9 @@ bit when one is broken.
 A swath opens at pix_sos. From lay_sos until pix_sos the swath is closed, and
 pixel beats without pix_sos are ignored. The layout beats of a swath are
 accepted from its lay_sos on. A new lay_sos closes the open swath. After either
-reset the swath is closed, and layout beats are ignored until lay_sos. STATUS
+reset the swath is closed, and layout beats are ignored until lay_sos. A
+pix_sos opens a swath only after a lay_sos that the block has taken since its
+last reset. An earlier pix_sos is ignored with every pixel beat of its swath. STATUS
 shows SWATH_OPEN.
 
 Classification
@@ -470,7 +477,8 @@ it stays low:
 
 After core_rst_n rises the ring passes records from the first cycle. The swath
 is closed, so pixel and layout beats are ignored until the next lay_sos and
-pix_sos.
+pix_sos. The settings written before the reset are lost, and reads return
+the reset values. Firmware writes them again once CORE_READY is 1.
 
 While apb_rst_n is low, apb_pready is 0 and HIST_SELECT returns to 0. The core
 side keeps its registers.

@@ -473,12 +473,43 @@ width. The ten macros take 5,274 um2:
      - 19
      - 5,274
 
-The first floorplan is 120 um wide and 192 um tall, a core of 23,040 um2
-(120 = sqrt(23,040 / 1.6)). At 53% it holds 12,211 um2 of cells, taps and
-macros, which leaves 6,937 um2 for standard cells and taps. The 8,800 scan
-flops (SDFHx1, 0.36 um2) take about 3,200 um2, so the other 41,000 or so
-placed cells must average about 0.09 um2, which is about six placement sites.
-The outline is set again from the synthesized area at RTL freeze.
+The first floorplan was 120 um wide and 192 um tall, sized from the plan's
+cell estimate. The outline was set again at RTL freeze (commit 46dc726) from
+the netlist as the floorplan holds it after the scan flops are swapped in:
+
+.. list-table:: Area at RTL freeze
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells, scan flops included
+     - 44,212
+     - 6,691
+   * - Taps and end caps
+     - 3,470
+     - 101
+   * - Macros
+     - 10
+     - 5,274
+   * - Total
+     -
+     - 12,067
+
+At 53% that needs a core of 22,767 um2. The core sits 1.08 um (four rows)
+inside the die on every side, so a die of width W and height 1.6 W gives
+
+::
+
+    (W - 2.16) (1.6 W - 2.16) = 22,767,   W = 121.04 um
+
+The taps are those of the first floorplan. We take a die of 121.1 um by
+193.76 um (exactly 1.6). Its core snaps to 2,202 sites of 0.054 um and 709
+rows of 0.27 um, 118.908 um by 191.43 um, or 22,763 um2. In it the taps come
+to 3,495 (102 um2), and cells, taps and macros fill 53.0% of the core. Placement adds port
+buffers and repair, so the placed utilization reads slightly higher (see the
+runs).
 
 Regions
 ~~~~~~~
@@ -497,9 +528,9 @@ the east half.
      - Area (um2)
      - Contents
    * - South band
-     - 0 to 120
+     - 0 to 121
      - 0 to 45
-     - 5,400
+     - 5,450
      - Input registers, difference lanes, pixel delay, threshold compare,
        record builder, FIFO and ring register, with the lanes west to east in
        pin order
@@ -510,26 +541,27 @@ the east half.
      - Layout RAM against the west edge, flipped so that its pins face east
    * - Centre west
      - 34 to 66
-     - 45 to 192
-     - 4,704
+     - 45 to 194
+     - 4,768
      - Write assembly, row windows, shift network and tracker, with the
        previous-row RAM at the east side, pins facing west
    * - East half
-     - 66 to 120
-     - 45 to 192
-     - 7,938
+     - 66 to 121
+     - 45 to 194
+     - 8,195
      - Statistics RAMs in two columns of four, pins facing west, with lanes
        0 to 3 and 4 to 7 in front of their columns
    * - North-west
      - 0 to 34
-     - 130 to 192
-     - 2,108
+     - 130 to 194
+     - 2,176
      - APB, crossings and registers, near the north pins
 
-The regions add up to the core. In the east half, four RAMs stacked are
-134.4 um tall (4 x 33.6) and sit from y 56 to 190.4. The two columns take
-16.7 um of the 54 um width, which leaves 18.6 um in front of each column for
-its four lanes and their hold buffers. Column 0 (lanes 0 to 3) therefore sits
+The regions add up to the die. In the east half, four RAMs stacked at a
+pitch of 34.56 um are 137.3 um tall and sit from y 54.0 to 191.3, against the
+top of the core. The two columns take 16.7 um of the 54 um from x 66 to the
+core's east edge, which leaves 18.6 um in front of each column for its four
+lanes and their hold buffers. Column 0 (lanes 0 to 3) therefore sits
 at x 84.6 to 93.0 and column 1 (lanes 4 to 7) against the east edge at x 111.6
 to 120. A channel between macros is either at least 14 um wide, so that its
 rows get taps, or blocked.
@@ -609,9 +641,9 @@ Signals route on M1 to M7, and M8 and M9 carry only power.
      - Straps and the block's supply pins
 
 The block draws 34 mW in its SRAMs (8 + 8 x 3 + 2 mW, the estimated SRAM
-powers for the analysis) and 20 to 25 mW in logic. Over 23,040 um2 that is
-about 2.4 W/mm2. The eight statistics RAMs alone put 24 mW into the 7,938 um2
-of the east half (3.0 W/mm2) before their lanes are counted, so the densest
+powers for the analysis) and 20 to 25 mW in logic. Over 23,464 um2 that is
+about 2.4 W/mm2. The eight statistics RAMs alone put 24 mW into the 8,195 um2
+of the east half (2.9 W/mm2) before their lanes are counted, so the densest
 current is drawn under the two statistics columns.
 
 The specification limits the static drop to 2% per rail, and the drops of the
@@ -619,14 +651,17 @@ chip and the block add. We keep 1.5% for the block (10.5 mV at the typical
 0.7 V supply) and leave 0.5% (3.5 mV) for the chip level above it. The drop
 analysis feeds each rail through its supply pins only:
 
-* The bump pitch is 40 um per rail.
-* Each feed point is a pad-sized area of 16 um by 16 um on an M9 strap, drawn
-  as a supply pin.
-* VDD and VSS straps alternate every 20 um, so each rail has a strap every
-  40 um, with its feed areas 40 um apart along the strap. That gives 15 feed
-  areas per rail (3 straps of 5).
-* The straps sit at x = 12 + 20k um, so that those at x 92 and 112 lie over
-  the two statistics columns and feed them directly.
+* The bumps stand at most 40 um apart per rail in each direction.
+* Each bump lands on an M9 strap as a pad of 16 um along the strap, drawn as a
+  supply pin of the block. The drop analysis feeds each rail only through
+  these pins.
+* The M9 straps come in VDD and VSS pairs (1.6 um wide, 1.6 um apart). The
+  pair pitch is the distance between the two statistics columns (27 um), and
+  one pair is centred on each column, so the RAMs that draw the most current
+  sit under both rails. Five pairs span the die.
+* Each strap carries a pad every 40 um, centred along its length, which gives
+  4 pads on each of the 5 straps, 20 per rail, 27 um apart across and 40 um
+  apart along the straps.
 
 Strap widths and pitches below M9 are set in the grid script and are judged
 by the drop analysis.

@@ -19,13 +19,19 @@ proc um {value} {
 }
 
 # OUTLINE
-# The height is 1.6 times the width. The outline for 53% utilization is fixed at RTL freeze, and until then the
-# utilization is held only below the 65% at which the placer still legalizes the repaired netlist.
+# The outline was set at RTL freeze for 53% utilization of the core by the frozen netlist, its taps and macros.
+# Placement adds port buffers and repair on top of that, so the placed figure is only held below 60%, where
+# the placer still legalizes the repaired netlist.
+set outline_area 23464.3
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dy]) / [$die dx]}]
-puts "outline: [um [$die dx]] x [um [$die dy]] um, height / width [format %.3f $aspect]"
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts "outline: [um [$die dx]] x [um [$die dy]] um, [format %.1f $die_area] um2, height / width [format %.3f $aspect]"
 if {abs($aspect - 1.6) > 0.008} { fail "height is [format %.3f $aspect] times the width, not 1.6" }
+if {abs($die_area - $outline_area) > 0.001 * $outline_area} {
+  fail "die area [format %.1f $die_area] um2 is not the outline of [format %.1f $outline_area] um2 set at RTL freeze"
+}
 
 set area 0.0
 set macros {}
@@ -37,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
 puts "utilization: [format %.1f $utilization]% (cells, taps and macros over the core)"
-if {$utilization > 65.0} { fail "utilization [format %.1f $utilization]% is over 65%" }
+if {$utilization > 60.0} { fail "utilization [format %.1f $utilization]% is over 60%" }
 
 # MACROS
 # Each SRAM's pins are on the left edge of its LEF. The layout RAM is mirrored so they face east into the

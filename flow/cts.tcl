@@ -117,13 +117,14 @@ global_connect
 detailed_placement
 
 # TREES
-# The stock builder runs from the port at the southwest corner, with strong SLVT buffers at the root and upper
-# levels. It builds the tree below every gate first and clocks the gate early by that tree's delay, which
+# The stock builder runs from the port at the southwest corner, with SLVT buffers at every level. With LVT leaves
+# (cts-01) the tree from the corner reached 354 ps at SS, over the 350 ps limit. The clock buffers are under
+# 2% of the cells, so SLVT there costs little of the SLVT share. It builds the tree below every gate first and clocks the gate early by that tree's delay, which
 # balances the gated branches against the free flops. A trunk of our own with -clk_nets leaves the gated
 # branches unbalanced. The builder stops on its dummy loads (CTS-0118, no master for INVx2), so they are left out.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -repair_clock_nets \
   -apply_ndr none \
@@ -224,17 +225,17 @@ global_connect
 check_supplies
 
 # NON-DEFAULT RULE
-# Nets that drive no flop or SRAM (the trunk and the upper levels of every tree) get double width and spacing on
-# the clock layers. The rule is set after repair, which can stop on clock nets that carry one (ODB-0445).
+# Nets that drive no flop or SRAM (the trunk and the upper levels of every tree) get double spacing on the clock
+# layers. The width stays at the layer's own, because twice the M4 and M5 width (0.048 um) is off the kit's width
+# grid and left about 2,000 short-rectangle markers after two routing passes. The rule is set after repair, which
+# can stop on clock nets that carry one (ODB-0445).
 set tech [ord::get_db_tech]
-set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_double -width $widths -spacing $spacings
+create_ndr -name clock_double -spacing $spacings
 set rule [$block findNonDefaultRule clock_double]
 set upper 0
 foreach port {core_clk apb_clk} {

@@ -3,9 +3,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The outline is reset at RTL freeze for 53% utilization; the height stays at 1.6 times the width.
-set die_width 120.0
-set die_height 192.0
+# Set at RTL freeze for 53% utilization of the core by cells, taps and macros, with the height 1.6 times the width.
+set die_width 121.1
+set die_height 193.76
 set core_margin 1.08
 
 initialize_floorplan -site asap7sc7p5t \

@@ -10,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -53,6 +53,38 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# FEED PINS
+# Each rail is fed only where a bump lands: a 16 um pad on each of its M9 straps every 40 um up the block. Those
+# pads are the block's supply pins, so the drop analysis feeds the grid through them and not along whole straps.
+set pad_length [expr {16 * $dbu}]
+set pad_pitch [expr {40 * $dbu}]
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set pads 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m9} continue
+      set count [expr {([$wire yMax] - [$wire yMin] - $pad_length) / $pad_pitch + 1}]
+      set first [expr {([$wire yMin] + [$wire yMax]) / 2 - ($count - 1) * $pad_pitch / 2 - $pad_length / 2}]
+      for {set index 0} {$index < $count} {incr index} {
+        set bottom [expr {$first + $index * $pad_pitch}]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m9 [$wire xMin] $bottom [$wire xMax] [expr {$bottom + $pad_length}]
+        $pin setPlacementStatus FIRM
+        incr pads
+      }
+    }
+  }
+  puts "$name feed pads on M9: $pads"
+  if {$pads == 0} { error "no feed pads for $name" }
+}
+
 check_supplies floorplan
 
 write_db $::env(RESULTS_DIR)/pdn.odb
