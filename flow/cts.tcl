@@ -176,6 +176,89 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints flow/cac_func.sdc
 set_propagated_clock [all_clocks]
+
+# EARLY LEAVES
+# The builder balances a gated branch against the free flops only coarsely. In cts-02 the input registers and
+# the tracker's gradient stage, both behind clock gates, reached their clock 40 to 50 ps before most flops, and
+# skew at SS was 92 ps. A leaf net with a sink more than 70 ps ahead of the latest sink at SS gets one more
+# buffer between its driver and its sinks. The check repeats up to three times.
+
+# Mean of the early and late arrival at SS, as in the clock script
+proc slow_arrival {pin} {
+  set times {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ core_clk \^ \(clock prop\)} [$path tag]]} { lappend times [$path arrival] }
+    }
+    $paths finish
+  }
+  if {![llength $times]} { return "" }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Arrivals of every flop and SRAM clock pin, by the leaf net that feeds it
+proc leaf_arrivals {} {
+  set leaves [dict create]
+  set latest 0.0
+  set pins [all_registers -clock_pins -clock core_clk]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} { lappend pins $pin }
+    }
+  }
+  foreach pin $pins {
+    set time [slow_arrival $pin]
+    if {$time eq ""} continue
+    set latest [expr {max($latest, $time)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master]} continue
+    dict lappend leaves [[$iterm getNet] getId] $time
+  }
+  return [list $latest $leaves]
+}
+
+set lift_margin 70.0
+set lifted 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+  lassign [leaf_arrivals] latest leaves
+  set floor [expr {$latest - $lift_margin}]
+  set early {}
+  dict for {id times} $leaves {
+    if {[tcl::mathfunc::min {*}$times] < $floor} { lappend early $id }
+  }
+  puts [format "round %d: latest %.1f ps, %d leaf nets start before %.1f ps" $round $latest [llength $early] $floor]
+  if {![llength $early]} break
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  foreach id $early {
+    set net [odb::dbNet_getNet $block $id]
+    set driver [$net getFirstOutput]
+    set name "clock_lift_$lifted"
+    set buffer [odb::dbInst_create $block $master $name]
+    set lift_net [odb::dbNet_create $block $name]
+    $lift_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $lift_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $lift_net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr lifted
+  }
+  global_connect
+  detailed_placement
+}
+puts "clock lift buffers: $lifted"
+
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

@@ -23,6 +23,18 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the router's patches. The netlist leaves out
+# cells without a Liberty view (taps and fillers), which have no logic.
+set physical {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name ni $physical && ![llength [get_lib_cells -quiet */$name]]} { lappend physical $name }
+}
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells $physical $::env(RESULTS_DIR)/final.v
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -50,14 +62,3 @@ puts [format "shift: setup at SS WNS %.1f ps, TNS %.1f ps; hold at FF WNS %.1f p
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 utl::teeFileEnd
-
-# OUTPUTS
-# The netlist leaves out cells without a Liberty view (taps and fillers), which have no logic.
-set physical {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name ni $physical && ![llength [get_lib_cells -quiet */$name]]} { lappend physical $name }
-}
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells $physical $::env(RESULTS_DIR)/final.v
