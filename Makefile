@@ -106,7 +106,7 @@ SLVT_LIMIT = 35
 CELL_MODELS = tests/scan/ICGx2_ASAP7_75t_L.sv tests/scan/fakeram7_256x256.sv macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
 KIT_MODELS = $(foreach family,AO OA SIMPLE INVBUF,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(family)_RVT_TT_201020.v)
 
-.PHONY: scan-shift xcheck slvt-share
+.PHONY: scan-shift xcheck slvt-share bench-probes
 
 scan-shift: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
@@ -133,6 +133,32 @@ xcheck: $(RTL)
 	done; \
 	test $$failed -eq 0
 
+# The bench with the white-box probes and with synchronizer models that may settle a cycle late. It is
+# compiled at -O0, which builds in under a minute where -Os takes three, and the runs go four at a time.
+PROBE_MODELS = tests/sync/cac_sync.sv tests/sync/cac_sync_toggle.sv
+PROBE_RUNS = $(foreach seed,$(shell seq 1 10),handshake_reset:$(seed)) $(foreach seed,1 2,core_reset:$(seed) apb_reset:$(seed)) \
+  counter_forward:1
+
+bench-probes: $(RTL) $(PROBE_MODELS)
+	@mkdir -p $(CHECKS)/probes
+	verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+	  --top-module cac_tb -o bench --Mdir $(CHECKS)/probes/obj \
+	  $(filter-out %/cac_sync.sv %/cac_sync_toggle.sv,$(RTL)) $(PROBE_MODELS) $(CELL_MODELS) \
+	  model/cac_model.sv tb/cac_tb_pkg.sv tb/cac_tb.sv tb/cac_tb_probe.sv > $(CHECKS)/probes/build.log 2>&1 \
+	  || { grep -m 5 "%Error" $(CHECKS)/probes/build.log; exit 1; }
+	@printf "%s\n" $(PROBE_RUNS) | xargs -P 4 -I RUN sh -c 'run=RUN; test=$${run%:*}; seed=$${run#*:}; \
+	  $(CHECKS)/probes/obj/bench +verilator+seed+$$seed +test=$$test +seed=$$seed +probes > $(CHECKS)/probes/$$test.$$seed.log 2>&1' || true
+	@failed=0; \
+	for run in $(PROBE_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(CHECKS)/probes/$$test.$$seed.log; \
+	  note=$$(grep -E "^NOTE (cover|resets with)" $$log | tail -1 | sed "s/^NOTE /, /"); \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q -E "BENCH FAIL|%Error" $$log; then echo "$$test seed $$seed: pass$$note"; \
+	  else failed=$$((failed + 1)); echo "$$test seed $$seed: FAIL, $$(grep -m 1 -E "BENCH FAIL|%Error" $$log)"; fi; \
+	done; \
+	echo "bench-probes: $$failed of $(words $(PROBE_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
 slvt-share: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_DB) SLVT_LIMIT=$(SLVT_LIMIT) openroad -no_init -threads 1 -exit flow/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1 \
@@ -141,7 +167,7 @@ slvt-share: $(CHECK_DB)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, so that one landing shows every failure; the last line counts them.
-CI_STEPS = function place check-floorplan scan-shift slvt-share xcheck early
+CI_STEPS = function place check-floorplan scan-shift slvt-share xcheck bench-probes early
 
 ci:
 	@passed=0; failed=0; \
@@ -150,4 +176,31 @@ ci:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# The whole flow to GDS, the own checks on the final database, and the sign-off command in full, both modes and
+# every corner. Each step runs even when an earlier one fails; the command lists its misses against
+# signoff/pending, and the last line counts the steps.
+FINAL = $(RESULTS)/final.odb
+SIGNOFF_STEPS = gds clocks check-floorplan final-scan-shift final-slvt-share xcheck bench-probes signoff-run
+
+.PHONY: signoff final-scan-shift final-slvt-share signoff-run
+
+final-scan-shift: $(FINAL)
+	$(MAKE) --no-print-directory scan-shift CHECK_DB=$(FINAL)
+
+final-slvt-share: $(FINAL)
+	$(MAKE) --no-print-directory slvt-share CHECK_DB=$(FINAL)
+
+signoff-run: $(RESULTS)/final.gds
+	signoff run signoff/cac.toml -j $(THREADS)
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -167,3 +167,78 @@ Two points differ from the findings as first reported:
   control inputs, and 64 of them (the write mask of the previous-row RAM) are
   tied high and need no repair. The hold plan of about 6,000 buffers holds
   with either count.
+
+Second review
+-------------
+
+A second review of the plan, again by reading only, gave five more cases.
+Each was run on the design as it stood at RTL freeze. All five held against
+the plan as written, and the design already handled each of them, so no RTL
+changed. The specification now states the rules that the plan left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R17
+     - A new swath's first words were prefetched after one idle line. If the
+       layout still led by 17 rows, the slots of rows -2 to 1 held rows of the
+       old swath, so row 0 took the old classes. One idle line was also far
+       short of what the lead rule needs before pix_sos.
+     - High
+     - The start prefetch waits for layout row 9 of the new swath. lay_sos of
+       a swath comes after the last pixel beat of the one before, so the
+       layout cannot lead into the next swath, and the interface
+       specification gives the resulting gap (21 layout rows from lay_sos to
+       pix_sos).
+     - test=swath_start (swath_gap part: leads of 17 and 11, dy0 of -8, +8
+       and 0, pix_sos at the earliest legal edge); it fails with the prefetch
+       moved to row 7
+   * - R18
+     - A core reset that ended between lay_sos and pix_sos let pix_sos open a
+       swath whose layout had been ignored, so a whole swath was classified
+       from old RAM contents.
+     - High
+     - pix_sos opens a swath only after a lay_sos taken since the last reset
+       (the armed flag, cleared by reset).
+     - test=core_reset (reset_before_sos part, resets before pix_sos, in
+       mid-swath and between swaths); it fails when the flag keeps its value
+       through reset
+   * - R19
+     - A reset of one domain clears its toggle, and the two synchronizers
+       into the other domain can resolve a cycle apart, so the other side
+       could see a false request or a false answer.
+     - High
+     - Each side masks its toggle detection with the other domain's
+       synchronized hold, which has one synchronizer stage fewer than the
+       toggle, so the hold always arrives first. The holds outlast the
+       clearing of both toggles.
+     - make bench-probes (random resolution of every synchronizer, 10 seeds
+       of handshake_reset, every core command matched to its APB transfer);
+       it fails with tests/faults/apb_hold_unmasked.patch
+   * - R20
+     - With the thresholds and band kept on apb_clk, a core reset alone reset
+       the core copies while APB still read back the old values, so the next
+       swath ran on thresholds that firmware had not written.
+     - Medium
+     - The thresholds, BAND and INIT_OFFSET exist only on the core side, and
+       APB reads them there. A core reset returns them to their reset values
+       (thresholds 255, so no hit), and the specification says firmware
+       writes them again.
+     - test=core_reset and test=apb_reset (reset_settings parts)
+   * - R21
+     - An APB counter write as a masked half-word write left the write-back
+       register with the new half and another word's other half, so a pixel
+       forwarded from it lost the true count of the neighbouring counter.
+     - High
+     - A counter write reads its whole word like a pixel update and merges
+       the new half at S2, so the write-back register holds both correct
+       halves.
+     - test=stat_hazard (counter_forward part: the write swept against the
+       first pixel of a row on the same word), and make bench-probes, whose
+       probe asserts that every forwarded word equals the RAM's

@@ -169,11 +169,12 @@ bit when one is broken.
   layout rows up to r+10 are complete. The layout stream therefore runs 11 to
   17 rows ahead of the image, counted by the row it is sending, until it ends
   at row last+10. A break sets LEAD_ERROR.
-* The lead rule also sets the gap between swaths, because pix_sos needs layout
-  rows -10 to 10 of its swath complete. At one layout row per line, pix_sos
-  comes at the earliest 14 lines after the last image row of the swath before
-  when the layout led by 17 rows, and 20 lines after it at a lead of 11. The
-  one idle line is a lower bound only.
+* The lead rule also sets the gap between swaths. lay_sos of a swath comes
+  after the last pixel beat of the swath before it, and pix_sos needs layout
+  rows -10 to 10 of its swath complete, which are 21 layout rows. pix_sos
+  therefore comes at least 1,386 cycles (21 rows of 66 beats) after lay_sos,
+  or 21 lines at one layout row per line. The one idle line is a lower bound
+  only.
 * A row has exactly 64 beats on consecutive cycles, and a layout row exactly 66
   beats. pix_sol inside a row, a missing beat inside a row, a layout row of
   another length, or pix_sos while a swath is already open set FRAME_ERROR.
@@ -491,10 +492,12 @@ transfer to a core-side register whose access phase starts while CORE_READY is
 0 ends after one wait state with pslverr and has no effect.
 
 A core reset while a core-side transfer waits for its answer ends that
-transfer with pslverr, and a write cut so may or may not have taken effect.
-The one exception is an answer that had already left the core side before the
-reset began. That transfer ends normally with its answer, within a window of
-about one apb_clk cycle. An APB reset cuts the transfer on the APB side. A
+transfer with pslverr. A write cut so may or may not have taken effect, and
+if it did, it took effect before the reset began. The one exception is an
+answer that had already left the core side before the reset began. That
+transfer ends normally with its answer. The answer takes 4 to 6 apb_clk
+cycles to reach the APB side, so the exception applies only to a core reset
+that begins within that time after the core side answered. An APB reset cuts the transfer on the APB side. A
 write then may or may not take effect on the core side, and a read has no
 effect.
 

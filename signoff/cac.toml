@@ -159,3 +159,9 @@ name = "fifo_pointer_reset"
 patch = "tests/faults/fifo_pointer_reset.patch"
 command = "make xcheck"
 says = "xcheck: failed"
+
+[[fault]]
+name = "apb_hold_unmasked"
+patch = "tests/faults/apb_hold_unmasked.patch"
+command = "make bench-probes"
+says = "without a transfer of its own"
