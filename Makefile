@@ -21,7 +21,7 @@ place: $(RESULTS)/place.odb $(REPORTS)/place.png
 cts: $(RESULTS)/cts.odb
 route: $(RESULTS)/detail_route.odb
 final: $(RESULTS)/final.odb
-gds: $(RESULTS)/final.gds
+gds: $(RESULTS)/final.gds $(REPORTS)/final.png
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes. The stamp is rewritten only then, so file dates play no part.
@@ -36,9 +36,10 @@ INPUTS_place = $(RESULTS)/scan_stitch.odb flow/place.tcl flow/setup.tcl flow/cac
 INPUTS_cts = $(RESULTS)/place.odb flow/cts.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 INPUTS_global_route = $(RESULTS)/cts.odb flow/global_route.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
 INPUTS_detail_route = $(RESULTS)/global_route.odb flow/detail_route.tcl flow/setup.tcl
-INPUTS_final = $(RESULTS)/detail_route.odb flow/final.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
+INPUTS_eco = $(RESULTS)/detail_route.odb flow/eco.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
+INPUTS_final = $(RESULTS)/eco.odb flow/final.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 
-STAGES = floorplan pdn taps scan_swap global_place scan_stitch place cts global_route detail_route final
+STAGES = floorplan pdn taps scan_swap global_place scan_stitch place cts global_route detail_route eco final
 
 .SECONDEXPANSION:
 $(foreach stage,synth $(STAGES),$(STAMPS)/$(stage).hash): $(STAMPS)/%.hash: $$(INPUTS_$$*) FORCE
@@ -77,6 +78,10 @@ $(REPORTS)/place.png: $(RESULTS)/place.odb flow/layout_image.py
 $(RESULTS)/final.gds: $(RESULTS)/final.odb flow/gds.py
 	klayout -zz -rd def_file=$(RESULTS)/final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
 	  -rd vts='$(ASAP7_USE_VT:VT=)' -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# The routed layout from M4 up, for the README
+$(REPORTS)/final.png: $(RESULTS)/final.gds flow/route_image.py
+	klayout -zz -rd gds_file=$< -rd png=$@ -rd picture_width=600 -r flow/route_image.py
 
 # CHECKS
 # The core_clk insertion delay and skew over every sink, macro clock pins included, at SS, TT and FF.

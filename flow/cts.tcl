@@ -239,9 +239,8 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach id $early {
     set net [odb::dbNet_getNet $block $id]
     set driver [$net getFirstOutput]
-    set name "clock_lift_$lifted"
-    set buffer [odb::dbInst_create $block $master $name]
-    set lift_net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master "clock_lift_$lifted"]
+    set lift_net [odb::dbNet_create $block "clock_lift_net_$lifted"]
     $lift_net setSigType CLOCK
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::env(RESULTS_DIR)/detail_route.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 load_corners
 set ::clock_tree_built 1
 read_constraints flow/cac_func.sdc
