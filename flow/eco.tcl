@@ -14,72 +14,64 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_scene $::fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::fast min]]]
 }
 
-# Pins of every signal net with their places, to find the nets that the repair touches
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y [[$iterm getInst] getOrient]"
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
+# The SLVT twin of a cell, which has the same footprint and pins, or nothing
+proc faster_twin {inst} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> base]} { return "" }
+  return [lindex [get_lib_cells -quiet */${base}SL] 0]
 }
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(RESULTS_DIR)/eco_input.spef
+set spef $::env(RESULTS_DIR)/eco.spef
 write_spef $spef
 read_spef $spef
 report_slack "routed"
 
-# REPAIR
-# The routed database is repaired on extracted parasitics. Setup first, then hold with a small margin, since
-# the extracted figures are close to sign-off's. The HB delay cells are freed as in the earlier stages.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-set before_pins [net_pins]
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 4
-puts "cells added by the ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}]"
-
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# SETUP
+# Every cell on a path within 2 ps of failing takes its SLVT twin. The twins share footprint and pins, so the
+# routing stands and no cell moves. Rerouting the nets of a repair_timing round gave 760,568 markers in the first
+# pass, and repair_timing with only Vt swaps crashed, so the swap is done here path by path.
+set swapped 0
+for {set round 1} {$round <= 6} {incr round} {
+  set count 0
+  foreach end [find_timing_paths -path_delay max -slack_max 0.002 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {![llength $cell]} continue
+      set twin [faster_twin [sta::sta_to_db_inst $cell]]
+      if {$twin eq ""} continue
+      replace_cell [get_full_name $cell] $twin
+      incr count
+    }
+  }
+  if {!$count} break
+  incr swapped $count
+  report_slack "round $round, $count cells to SLVT"
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
 
-# REROUTE
-# Every net whose pins changed or moved loses its wires and is routed again.
-set after_pins [net_pins]
-set touched 0
-dict for {name pins} $after_pins {
-  if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr touched
+# SLEW
+# The driver of a pin over the slew limit takes its SLVT twin as well, for its stronger output.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set violators [utl::teeStringEnd]
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  set cell [get_cells -quiet -of_objects $driver]
+  if {![llength $cell]} continue
+  set twin [faster_twin [sta::sta_to_db_inst $cell]]
+  if {$twin eq ""} continue
+  replace_cell [get_full_name $cell] $twin
+  incr swapped
+  puts "slew: [get_full_name $cell] to [get_name $twin]"
 }
-puts "nets routed again: $touched"
-global_route -end_incremental
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -verbose 1
-if {![design_is_routed]} { error "nets are left unrouted" }
+
+# REPORTS
+utl::teeFileBegin $::env(REPORTS_DIR)/eco.rpt
+report_slack "after the ECO"
+puts "cells swapped to SLVT: $swapped"
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
 
 write_db $::env(RESULTS_DIR)/eco.odb
