@@ -36,7 +36,7 @@ INPUTS_place = $(RESULTS)/scan_stitch.odb flow/place.tcl flow/setup.tcl flow/cac
 INPUTS_cts = $(RESULTS)/place.odb flow/cts.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 INPUTS_global_route = $(RESULTS)/cts.odb flow/global_route.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
 INPUTS_detail_route = $(RESULTS)/global_route.odb flow/detail_route.tcl flow/setup.tcl
-INPUTS_eco = $(RESULTS)/detail_route.odb flow/eco.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
+INPUTS_eco = $(RESULTS)/detail_route.odb $(RESULTS)/detail_route.spef flow/eco.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
 INPUTS_final = $(RESULTS)/eco.odb flow/final.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch place cts global_route detail_route eco final
@@ -65,6 +65,10 @@ $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(STAMPS)/
 	rm -f $@
 	$(STAGE) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 	@test -f $@
+
+# The routed database's parasitics, for the ECO
+$(RESULTS)/detail_route.spef: $(RESULTS)/detail_route.odb flow/extract.tcl
+	$(STAGE) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
 
 # LAYOUT PICTURE
 LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
@@ -117,7 +121,7 @@ scan-shift: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_DB) openroad -no_init -threads 1 -exit tests/scan/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1 \
 	  || { grep -E "FAIL|Error|scan chains" $(CHECKS)/scan_chains.log; exit 1; }
-	iverilog -g2012 -o $(CHECKS)/scan_shift.vvp -s cac_scan_tb tests/scan/cac_scan_tb.sv tests/scan/SDFHx1_ASAP7_75t_L.sv \
+	iverilog -g2012 -o $(CHECKS)/scan_shift.vvp -s cac_scan_tb tests/scan/cac_scan_tb.sv tests/scan/SDFHx1_ASAP7_75t_L.sv tests/scan/SDFHx1_ASAP7_75t_SL.sv \
 	  $(CELL_MODELS) $(KIT_MODELS) $(CHECKS)/cac_place.v
 	vvp -n $(CHECKS)/scan_shift.vvp +chains=$(CHECKS)/scan_chains.txt > $(CHECKS)/scan_shift.log 2>&1 \
 	  || { grep -E "^(chain .*[1-9][0-9]* mismatches|scan shift)|FATAL" $(CHECKS)/scan_shift.log; exit 1; }

@@ -66,8 +66,10 @@ allow for it. Shift runs at 100 MHz on both clocks with scan_en high.
 Power
 -----
 
-The block's supply pins are the M9 straps (VDD and VSS). The chip's bumps feed
-them from above at the pitch stated in the block specification. M8 and M9
+The block's supply pins are 16 um pads on its M9 straps (VDD and VSS), four on
+each of the five straps of a rail, 27 um apart across the block and 40 um
+apart along the straps. The chip's bumps land on these pads, and the block's
+drop analysis feeds the grid there and nowhere else. M8 and M9
 inside the block carry power only, and no signal routes above M7. The static
 drop inside the block is held to its share of the 2% limit, and the rest is
 left to the chip's grid.
@@ -76,6 +78,6 @@ Hand-off views
 --------------
 
 The hand-off is the GDS, the LEF, Liberty models at SS, TT and FF, the
-netlist, the SPEF, the SDC of both modes and the pin order. These views are
-not built yet; the Makefile target that builds them comes with the first
-routed database.
+netlist, the SPEF, the SDC of both modes and the pin order. The GDS, netlist and
+SPEF come from the final stage. The LEF, the Liberty models and the ring
+closure and pin-match checks are not built yet.

@@ -1,6 +1,11 @@
 source flow/setup.tcl
 read_db $::env(RESULTS_DIR)/detail_route.odb
 load_corners
+
+# PARASITICS
+# They are read before the constraints, whose port budgets count from the mean clock arrival at the registers
+# and so depend on the wires of the tree.
+read_spef $::env(RESULTS_DIR)/detail_route.spef
 set ::clock_tree_built 1
 read_constraints flow/cac_func.sdc
 set_propagated_clock [all_clocks]
@@ -20,22 +25,17 @@ proc faster_twin {inst} {
   return [lindex [get_lib_cells -quiet */${base}SL] 0]
 }
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(RESULTS_DIR)/eco.spef
-write_spef $spef
-read_spef $spef
 report_slack "routed"
 
 # SETUP
-# Every cell on a path within 2 ps of failing takes its SLVT twin. The twins share footprint and pins, so the
-# routing stands and no cell moves. Rerouting the nets of a repair_timing round gave 760,568 markers in the first
-# pass, and repair_timing with only Vt swaps crashed, so the swap is done here path by path.
+# Every cell on a path within 10 ps of failing (slacks are in ps, the Liberty's unit) takes its SLVT twin. The
+# twins share footprint and pins, so the routing stands and no cell moves. Rerouting the nets of a
+# repair_timing round gave 760,568 markers in the first pass, and repair_timing with only Vt swaps crashed, so
+# the swap is done here path by path.
 set swapped 0
 for {set round 1} {$round <= 6} {incr round} {
   set count 0
-  foreach end [find_timing_paths -path_delay max -slack_max 0.002 -group_path_count 200 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay max -slack_max 10 -group_path_count 400 -endpoint_path_count 1] {
     foreach point [get_property $end points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {![llength $cell]} continue

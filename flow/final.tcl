@@ -1,9 +1,6 @@
 source flow/setup.tcl
 read_db $::env(RESULTS_DIR)/eco.odb
 load_corners
-set ::clock_tree_built 1
-read_constraints flow/cac_func.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # FILL
@@ -40,6 +37,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
+
+# CONSTRAINTS
+# Read after the parasitics, because the port budgets count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints flow/cac_func.sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 utl::teeFileBegin $::env(REPORTS_DIR)/final.rpt

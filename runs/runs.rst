@@ -59,3 +59,53 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - 4,642 after 2 iterations
      - 51,249
      - not read
+   * - place-04
+     - 46dc726 (RTL freeze), outline 121.1 x 193.76 um
+     - detailed placement
+     - 0.0 (worst +46.2)
+     - 0
+     - not measured
+     - not read
+     - not run
+     - 43,024
+     - 53.1%
+   * - cts-02
+     - 46dc726, SLVT tree
+     - global route
+     - -1.5
+     - -1.5
+     - +6.2 (FF, func)
+     - 0 (global route)
+     - not run
+     - 50,140 after the tree
+     - not read
+   * - cts-03
+     - 46dc726, early leaves lifted
+     - global route
+     - -5.9
+     - -21.1
+     - +4.1 (FF, func)
+     - 0 (global route)
+     - not run
+     - 50,621 after global-route repair
+     - 59% (cells, taps and macros)
+   * - route-01
+     - 46dc726, flow 768e05c
+     - final and GDS, full sign-off run
+     - -27.4 (sign-off)
+     - -136 (flow)
+     - met (sign-off); -5.2 (flow extraction)
+     - 0
+     - 0 router markers
+     - 50,621
+     - 59%
+   * - route-01 ECO
+     - 46dc726, flow f004945
+     - ECO, final and GDS, full sign-off run
+     - +12.0 (flow)
+     - 0
+     - see runs/route-01.rst
+     - 0
+     - 0 router markers
+     - 50,621 (40 swapped to SLVT)
+     - 59%
