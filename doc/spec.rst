@@ -698,11 +698,25 @@ corner to the centre runs 156 um (60 um east and 96 um north) and adds about
      - 350
      - Limit of the specification
 
-To reach these figures the trunk and the upper levels of the tree use SLVT or
-BUFx24-class buffers with a double-width rule, and the clock wire RC is taken
-from M5. The tree builder balances everything below the trunk taps, with
-every gated net listed. The project's clock script measures insertion and skew
-over all sinks, macro clock pins included, at SS, TT and FF.
+To reach these figures the tree is built as follows:
+
+* Every level uses SLVT buffers, BUFx24 at the root. The nets above the
+  leaves get double spacing on M4 to M7 at the layer's own width, since twice
+  the M4 and M5 width is off the kit's width grid. The clock wire RC is taken
+  from M5.
+* A clock gate whose flops spread over several 30 um tiles is cloned into
+  each tile that holds at least 8 of them, so that a gated branch is as deep
+  as a free one.
+* The SRAM clock pins leave the net during the build. Each SRAM then gets a
+  leaf buffer beside its pins, fed from the net above the nearest free leaf.
+* The builder balances gated branches only coarsely. A leaf net with a sink
+  more than 70 ps ahead of the latest sink at SS gets one more buffer between
+  its driver and its sinks.
+
+The project's clock script measures insertion and skew over all sinks, macro
+clock pins included, at SS, TT and FF. On the routed route-01 database it read
+324.5 ps and 68.8 ps at SS (runs/route-01.rst). The trunk and tree split above
+was a planning figure and is not measured on its own.
 
 
 Timing plan
