@@ -121,7 +121,7 @@ scan-shift: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_DB) openroad -no_init -threads 1 -exit tests/scan/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1 \
 	  || { grep -E "FAIL|Error|scan chains" $(CHECKS)/scan_chains.log; exit 1; }
-	iverilog -g2012 -o $(CHECKS)/scan_shift.vvp -s cac_scan_tb tests/scan/cac_scan_tb.sv tests/scan/SDFHx1_ASAP7_75t_L.sv tests/scan/SDFHx1_ASAP7_75t_SL.sv \
+	iverilog -g2012 -o $(CHECKS)/scan_shift.vvp -s cac_scan_tb tests/scan/cac_scan_tb.sv tests/scan/SDFHx1_ASAP7_75t_L.sv tests/scan/SDFHx1_ASAP7_75t_SL.sv tests/scan/ICGx2_ASAP7_75t_SL.sv \
 	  $(CELL_MODELS) $(KIT_MODELS) $(CHECKS)/cac_place.v
 	vvp -n $(CHECKS)/scan_shift.vvp +chains=$(CHECKS)/scan_chains.txt > $(CHECKS)/scan_shift.log 2>&1 \
 	  || { grep -E "^(chain .*[1-9][0-9]* mismatches|scan shift)|FATAL" $(CHECKS)/scan_shift.log; exit 1; }

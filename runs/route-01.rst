@@ -64,18 +64,41 @@ path within 2 ps of failing to its SLVT twin, which has the same footprint
 and pins, so no cell moves and the routing stands. The driver of the one
 slow pin takes its twin as well.
 
+The first sign-off run on that ECO database (eco-1, 2 ps margin) failed in
+ways that the ECO itself had caused:
+
+::
+
+   fail setup/func/SS: -5.4e-05 ns (at least 0), core_rst_n to u_cand.u_active_gate.u_icg_3/ENA
+   fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS
+   fail rules/Min_Area/M2: 12771 ...
+   fail rule/V1.M2.EN.2: 11787 of 'enclosure of V1 by M2 on one side : 5nm'
+
+The ECO had extracted parasitics in its own session and then written the
+database, and extraction drops the router's patches, which mend minimum area
+and via enclosure. The reset path was missed because the ECO read the
+constraints, whose port budgets count from the mean clock arrival at the
+registers, before it read any parasitics, so the port paths looked 5 ps
+better than sign-off found them. Last, its path margin of 0.002 was in ps,
+the Liberty's unit, not in ns. For eco-2, a stage of its own extracts the
+routed database into a SPEF, the ECO reads that SPEF before the constraints,
+and the margin is 10 ps.
+
 .. list-table::
    :header-rows: 1
 
    * - Database
      - Setup at SS (flow extraction)
-     - Cells swapped
+     - Cells swapped to SLVT
    * - route-01 before the ECO
      - -27.4 ps, TNS -136.0 ps
      - 0
-   * - after the ECO
-     - +12.0 ps, TNS 0
-     - 40 (39 on the paths, 1 for slew)
+   * - eco-1 (2 ps margin, constraints before parasitics)
+     - +12.0 ps (sign-off: -0.05 ps)
+     - 40
+   * - eco-2 (10 ps margin)
+     - +20.1 ps
+     - 87
 
 Clock tree on extracted parasitics
 ----------------------------------

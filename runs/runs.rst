@@ -99,13 +99,23 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - 0 router markers
      - 50,621
      - 59%
-   * - route-01 ECO
+   * - route-01 eco-1
      - 46dc726, flow f004945
      - ECO, final and GDS, full sign-off run
-     - +12.0 (flow)
+     - -0.05 (sign-off)
      - 0
-     - see runs/route-01.rst
+     - met (sign-off)
      - 0
-     - 0 router markers
+     - 12,771 M2 min-area and 11,787 V1 enclosure markers (patches lost)
      - 50,621 (40 swapped to SLVT)
+     - 59%
+   * - route-01 eco-2
+     - 46dc726, flow d98be34
+     - ECO, final and GDS, full sign-off run
+     - +20.1 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0 (router check and deck pass)
+     - 50,621 (87 swapped to SLVT)
      - 59%
