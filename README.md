@@ -77,12 +77,13 @@ Closed:
 - Coverage and mutants in CI.
 
 Open (signoff/pending):
-- Static IR drop: 4.72% on VDD and 5.50% on VSS (est.) against 2%, at the
-  lane 7 statistics RAM in the north-east corner, with an average of 0.65%.
-  The highest feed pads end 12 um below that RAM, and the M9 straps stop at
-  y 182. The next grid brings the straps and a fifth row of pads to the
-  core's top edge and makes the macro grid over the statistics columns
-  denser.
+- Static IR drop: 4.72% on VDD and 5.50% on VSS (est.) against 2%, worst at
+  the lane 7 statistics RAM, with an average of 0.65%. Every statistics RAM
+  sits at 17 to 33 mV while the west two thirds of the block stay under
+  14 mV, so the drop is in the RAMs' own feed: their M4 supply pins meet only
+  the one or two thin M5 core straps that cross each RAM. The next grid gets
+  a macro grid of dense M5 straps over the statistics columns, and M9 straps
+  with a fifth row of pads up to the core's top edge.
 - The hand-off views: LEF, Liberty at SS, TT and FF, the ring closure of two
   abutted copies and the west and east pin match. The GDS, netlist and SPEF
   come from the final stage.
