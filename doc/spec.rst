@@ -644,7 +644,10 @@ The block draws 34 mW in its SRAMs (8 + 8 x 3 + 2 mW, the estimated SRAM
 powers for the analysis) and 20 to 25 mW in logic. Over 23,464 um2 that is
 about 2.4 W/mm2. The eight statistics RAMs alone put 24 mW into the 8,195 um2
 of the east half (2.9 W/mm2) before their lanes are counted, so the densest
-current is drawn under the two statistics columns.
+current is drawn under the two statistics columns. The sign-off power
+analysis of route-01 read 92.5 mW with the workload run's activity (an
+estimate, since the SRAMs have typical-only views), about 3.9 W/mm2, so the
+logic draws about 58 mW, over twice the planning figure.
 
 The specification limits the static drop to 2% per rail, and the drops of the
 chip and the block add. We keep 1.5% for the block (10.5 mV at the typical
