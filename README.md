@@ -55,9 +55,9 @@ Closed:
   (doc/interface.rst), the design review with both rounds (doc/design_review.rst)
   and the integration notes (doc/integration.rst).
 - The RTL of all six units at full size, with NumCand 5, frozen at 46dc726.
-  The only change after the first full pass is the candidate unit's first
-  clock gate, enabled by the beat's valid (the gate check missed by 76 ps in
-  cts-01).
+  The one RTL change of the full pass, made before the freeze, enables the
+  candidate unit's first clock gate by the beat's valid (its gate check
+  missed by 76 ps in cts-01).
 - The reference model and the self-checking testbench: twelve runs, all
   passing, with the five cases of the second review folded into them.
 - The flow from ORFS synthesis through the project's floorplan, power grid,
@@ -99,7 +99,8 @@ Weaknesses found so far:
   that port (flow/setup.tcl). The sign-off modes hold scan_en by case
   analysis, so that exception is the flow's alone.
 - Three mutants survive. The one in window 2's tail load is equivalent (the
-  row counters stay within 0 to 5, shown by a Yosys induction proof), and the
+  row counters stay within 0 to 5, by a one-off Yosys induction proof that the
+  repository does not keep), and the
   held-on stage-1 gate enable of a statistics lane and the inverted write
   clock of one statistics RAM change nothing in zero-delay simulation.
 - The database of route-01 was built before the clock lift nets got their
