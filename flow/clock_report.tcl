@@ -41,7 +41,9 @@ if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef [file join $::env(REPORTS_DIR) clock_report.spef]
   write_spef $spef
-  read_spef $spef
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $spef
+  }
   puts "parasitics: extracted"
 } else {
   set_wire_rc -clock -layer M5

@@ -4,8 +4,11 @@ load_corners
 
 # PARASITICS
 # They are read before the constraints, whose port budgets count from the mean clock arrival at the registers
-# and so depend on the wires of the tree.
-read_spef $::env(RESULTS_DIR)/detail_route.spef
+# and so depend on the wires of the tree. Each corner reads the SPEF on its own. Read once, the fast corner
+# reduced the wires with the slow pin capacitances and showed none of the 11 slew misses at FF of route-05.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/detail_route.spef
+}
 set ::clock_tree_built 1
 read_constraints flow/cac_func.sdc
 set_propagated_clock [all_clocks]
@@ -47,8 +50,7 @@ for {set round 1} {$round <= 6} {incr round} {
 
 # SLEW
 # The driver of a pin over the slew limit takes its SLVT twin as well, for its stronger output. Each corner is
-# checked on its own: some pins read slower at FF than at SS (route-05: 327 ps at FF, within the limit at SS),
-# and the report over both corners showed only the SS figures.
+# checked on its own, since the fast corner's larger pin capacitances make some pins slower at FF than at SS.
 set violators ""
 foreach scene {slow fast} {
   utl::teeStringBegin
@@ -111,7 +113,9 @@ for {set round 1} {$round <= 4} {incr round} {
 
   # After these swaps the session's timing went wrong (setup -1107 ps, where a fresh read of the database
   # gave +16.6 ps), so the parasitics are read again before the next round.
-  read_spef $::env(RESULTS_DIR)/detail_route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/detail_route.spef
+  }
   report_slack "hold round $round, $count cells slowed"
 }
 puts "cells slowed for hold: $slowed"

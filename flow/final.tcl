@@ -36,7 +36,9 @@ write_verilog -remove_cells $physical $::env(RESULTS_DIR)/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
+}
 
 # CONSTRAINTS
 # Read after the parasitics, because the port budgets count from the mean clock arrival at the registers.

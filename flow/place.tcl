@@ -13,6 +13,9 @@ repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
 # REPAIR
+# Loads are split to 32 a net. The buffer trees of route-05 had leaf nets of up to 90 loads, and one of 88 on the
+# tracker's window column select read 145 ps of slew at FF at global route and 327 ps after detailed routing.
+set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
