@@ -36,10 +36,11 @@ INPUTS_place = $(RESULTS)/scan_stitch.odb flow/place.tcl flow/setup.tcl flow/cac
 INPUTS_cts = $(RESULTS)/place.odb flow/cts.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 INPUTS_global_route = $(RESULTS)/cts.odb flow/global_route.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
 INPUTS_detail_route = $(RESULTS)/global_route.odb flow/detail_route.tcl flow/setup.tcl
-INPUTS_eco = $(RESULTS)/detail_route.odb $(RESULTS)/detail_route.spef flow/eco.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
+INPUTS_eco_slew = $(RESULTS)/detail_route.odb $(RESULTS)/detail_route.spef flow/eco_slew.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
+INPUTS_eco = $(RESULTS)/eco_slew.odb $(RESULTS)/eco_slew.spef flow/eco.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
 INPUTS_final = $(RESULTS)/eco.odb flow/final.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 
-STAGES = floorplan pdn taps scan_swap global_place scan_stitch place cts global_route detail_route eco final
+STAGES = floorplan pdn taps scan_swap global_place scan_stitch place cts global_route detail_route eco_slew eco final
 
 .SECONDEXPANSION:
 $(foreach stage,synth $(STAGES),$(STAMPS)/$(stage).hash): $(STAMPS)/%.hash: $$(INPUTS_$$*) FORCE
@@ -66,9 +67,9 @@ $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(STAMPS)/
 	$(STAGE) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 	@test -f $@
 
-# The routed database's parasitics, for the ECO
-$(RESULTS)/detail_route.spef: $(RESULTS)/detail_route.odb flow/extract.tcl
-	$(STAGE) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
+# The routed database's parasitics, for the ECO stages
+$(RESULTS)/detail_route.spef $(RESULTS)/eco_slew.spef: $(RESULTS)/%.spef: $(RESULTS)/%.odb flow/extract.tcl
+	EXTRACT_STAGE=$* $(STAGE) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || { tail -20 $(LOGS)/extract_$*.log; exit 1; }
 
 # LAYOUT PICTURE
 LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \

@@ -1,0 +1,104 @@
+source flow/setup.tcl
+read_db $::env(RESULTS_DIR)/detail_route.odb
+load_corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/detail_route.spef
+}
+set ::clock_tree_built 1
+read_constraints flow/cac_func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SLEW MISSES
+# A few nets read far slower after detailed routing than their global-route estimate: 145 ps to 327 ps on a
+# leaf of the window column select in route-05, under 240 ps to 326 ps on a scan_en branch to 33 clock gates
+# in route-06. Repair at global route cannot see them, and a stronger driver mends only 2 to 6 ps of wire.
+# Each such net is split here and rerouted. Each corner is checked on its own.
+set nets {}
+foreach scene {slow fast} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -scenes $scene
+  foreach line [split [utl::teeStringEnd] "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {$net ni $nets} { lappend nets $net }
+  }
+}
+puts "nets over the slew limit: [llength $nets] ([join $nets {, }])"
+
+if {[llength $nets]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+
+  # SPLIT
+  # The half of the loads with the larger slews, the far end of the wire, moves to a new buffer at their centre.
+  # It is the driver's own master where that is a buffer, so that both halves see the same drive.
+  set touched {}
+  set index 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list [get_full_name $pin] [get_property $pin slew_max]]
+    }
+    set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    set x 0
+    set y 0
+    foreach load $far {
+      lassign [[[sta::sta_to_db_pin [get_pins [lindex $load 0]]] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set location [list [expr {double($x) / [llength $far] / $dbu}] [expr {double($y) / [llength $far] / $dbu}]]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![string match BUF* $master]} { set master BUFx8_ASAP7_75t_L }
+
+    incr index
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins [get_pins [lmap load $far { lindex $load 0 }]] \
+      -location $location -buffer_name eco_slew_${index}_buffer -net_name eco_slew_${index}_net
+    # The tool appends a number to the names given.
+    foreach inst [$block getInsts] {
+      if {![string match eco_slew_${index}_buffer* [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend touched [[$iterm getNet] getName] }
+      }
+    }
+    lappend touched $name
+    puts [format "split %s: %d of %d loads to a %s at (%.1f, %.1f) um" $name [llength $far] [llength $loads] $master {*}$location]
+  }
+
+  # LEGALIZATION
+  # Every other cell is locked, so that only the new buffers move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match eco_slew_* [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ROUTING
+  # The wires of the split nets are removed, since their pins changed. The router then takes the whole block
+  # through its iterations again (23 minutes on 4 threads for one net in route-05), and leaves other nets
+  # much as they were.
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/eco_slew_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_slew_antennas.rpt
+  if {![design_is_routed]} { error "nets are left unrouted" }
+}
+
+write_db $::env(RESULTS_DIR)/eco_slew.odb
