@@ -248,7 +248,8 @@ Review of the full pass
 
 The first full pass (route-01) was reviewed against the requirements and the
 sign-off results. Seven findings followed. Two changed the RTL after freeze,
-each with the route-01 report as its reason.
+each with the route-01 report as its reason. R29 and R30 came later, from
+the slew misses of route-05 and route-06.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +329,26 @@ each with the route-01 report as its reason.
      - The project's test inputs are in tests/cases/. No file is taken from
        elsewhere, so tests/fixtures/ does not exist.
      - Repository layout
+   * - R29
+     - The flow's two-corner sessions read the SPEF once. The fast corner
+       then reduced the wires with the slow corner's pin capacitances, so
+       the ECO and the final report showed none of route-05's 11 slew misses
+       at FF (327.0 ps on one net) and read FF hold 1 ps low.
+     - Medium
+     - The ECO stages, the final report and the clock script read the SPEF
+       for each corner. The flow's figures at FF then equal sign-off's.
+     - route-06: ECO hold at FF +6.4 ps on route-05's database, as sign-off
+   * - R30
+     - A few nets read far slower after detailed routing than at global
+       route: a 88-load leaf of the window column select went from 145 ps to
+       327 ps at FF (route-05), a scan_en branch to 33 clock gates from under
+       240 ps to 326 ps at FF and 323 ps at SS (route-06). No slew margin at
+       global route sees them, and a stronger driver mends 2 to 6 ps.
+     - Medium
+     - Placement repair caps fanout at 32. The ECO stage eco_slew splits any
+       net still over the limit after routing, moving the far half of its
+       loads to a new buffer, and reroutes.
+     - route-06 sign-off slew check
 
 .. list-table:: Surviving mutants
    :header-rows: 1
