@@ -169,3 +169,13 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - 0 router markers, DRC passes; slew open on 11 pins at FF
      - 50,350 (30 swapped to SLVT)
      - 59%
+   * - route-06
+     - 8165af7, flow 6ca4c24 (eco_slew 17c581f)
+     - final and GDS, make signoff, sign-off PASS
+     - +10.5 (sign-off); -0.3 before the ECO
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 router markers, DRC passes; slew passes (1 net split by eco_slew)
+     - 50,884 (34 swapped to SLVT)
+     - 59%

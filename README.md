@@ -11,42 +11,51 @@ Firmware reaches it over APB on its own clock.
 
 <img src="runs/final.png" alt="Floorplan of the routed cac, 121.1 x 193.76 um" width="420">
 
-The picture is drawn from the routed GDS of route-05: the layout RAM on the
+The picture is drawn from the routed GDS of route-06: the layout RAM on the
 west edge, the previous-row RAM in the centre and the eight statistics RAMs
 in two columns in the east half, the standard-cell area around them, the pin
 sides, and the M8 and M9 supply straps as thin lines.
 
-**The design is not signed off, and release 1.0 is not made.** `make signoff` from a clean checkout (route-05: the flow from an empty build folder at 281f899, the checks at 408a440) passed all 13 of its steps, and the sign-off command gave SIGNOFF OPEN: 29 checks pass, and electrical stays open on 11 pins that are up to 7 ps over the 320 ps slew limit at FF only (signoff/pending, with its cause). Every own script passed, and the hand-off views are built and checked.
+**Release 1.0 is signed off.** The release is the commit tagged v1.0. Its
+design, flow and hand-off views are those of 28e7a20, and the commits from
+there to the tag change only documents and runs/. `make signoff` from a clean checkout (route-06:
+the flow from an empty build folder at 6ca4c24, eco_slew and the stages after
+it at 17c581f, the checks at 28e7a20) passed all 13 of its steps with SIGNOFF
+PASS, and `signoff run signoff/cac.toml --release` in that checkout gave
+SIGNOFF PASS with 31 checks passed, the recorded figures among them.
 
 ## Targets and results
 
-Figures come from the runs named; runs/runs.rst lists every run, with a
-record of each. "Sign-off" means `signoff run signoff/cac.toml` on the final
-database of route-05 (commit 281f899, checks at 408a440), as recorded in runs/signoff.csv.
+Figures come from route-06 unless another run is named; runs/runs.rst lists
+every run, with a record of each. The flow ran from a clean checkout with an
+empty build folder at 6ca4c24 to detailed routing, and from 17c581f on
+(eco_slew and the stages after it, whose inputs changed). "Sign-off" means
+`make signoff` in that checkout at 28e7a20, whose only later change is the
+committed hand-off views of this database, as recorded in runs/signoff.csv.
 Figures marked "est." rest on the typical-only SRAM views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS (5% derate, 30 ps uncertainty) | met | worst slack +15.7 ps, TNS 0 (sign-off, func); shift met | route-05, 281f899 |
-| Hold at FF, both modes | met | worst slack +6.4 ps ps (sign-off) | route-05, 281f899 |
-| Throughput | 8 pixels a cycle | 8 (`bench_pixels_per_cycle`) | bench workload |
-| Alignment loop | at most 13 cycles | 12 (`bench_align_loop_cycles`) | bench loop |
-| core_clk insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | SS 320.1 / 66.8 ps, TT 261.0 / 60.8, FF 228.8 / 57.9 (`make clocks`, extracted) | route-05, 281f899 |
-| Outline | height 1.6 times width, 53% utilization at RTL freeze | 121.1 x 193.76 um (die_area_um2 23464, locked goal); 52.5% placed, 59% routed | route-05, 281f899 |
-| Placed cells | about 50,000 | 50,350 standard cells in the final database | route-05, 281f899 |
+| core_clk setup at SS (5% derate, 30 ps uncertainty) | met | worst slack +10.5 ps, TNS 0 (sign-off, func); shift met | route-06 |
+| Hold at FF, both modes | met | worst slack +4.0 ps (sign-off) | route-06 |
+| Throughput | 8 pixels a cycle | 8 (`bench_pixels_per_cycle`) | bench workload, sign-off |
+| Alignment loop | at most 13 cycles | 12 (`bench_align_loop_cycles`) | bench loop, sign-off |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | SS 319.7 / 66.0 ps, TT 265.7 / 63.5, FF 240.4 / 64.4 (`make clocks`, extracted) | route-06 |
+| Outline | height 1.6 times width, 53% utilization at RTL freeze | 121.1 x 193.76 um (die_area_um2 23464, locked goal); 52.6% placed, 59% routed | route-06 |
+| Placed cells | about 50,000 | 50,884 standard cells in the final database | route-06 |
 | Candidate count | 5 to 15, nearest 50,000 placed cells | 5 | place-01 |
-| SLVT share | at most 35% of cells | 8.6% (`make slvt-share` on the final database) | route-05, 281f899 |
-| Scan | full scan, 16 chains, none across a domain | 15 core_clk chains and 1 apb_clk chain; shift clean through every chain on the final netlist (`make scan-shift`) | route-05, 281f899 |
-| Static IR drop (est.) | at most 2% per rail | VDD 1.05%, VSS 1.13% (sign-off, M9 pads as sources) | route-05, 281f899 |
-| Power (est.) | | 91.5 mW with the workload's activity (sign-off) | route-05, 281f899 |
-| Routing | signals on M1 to M7 | 0 router markers; routing check passes | route-05, 281f899 |
-| Slew, capacitance, fanout | Liberty limits | open: 11 pins at FF up to 327.0 ps against 320 ps (signoff/pending); SS and TT clean; capacitance and fanout pass | route-05, 281f899 |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (sign-off; ASAP7 has no LVS deck, so the GDS's metal is traced to the cells' pins) | route-05, 281f899 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (one more proved equivalent, three set aside by the RAM rule) | route-05, 281f899 |
-| Coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | route-05, 281f899 |
-| Liberty models | within 10 ps of the extracted design on every port path | within 6.0 ps at SS, TT and FF, 1,636 port paths each (`make model-accuracy`) | route-05, 281f899 |
-| Ring closure of two copies | closes at SS and FF from the models | setup at SS +428.8 ps, hold at FF +69.1 ps, 25 ps of skew between copies (`make ring-closure`) | route-05, 281f899 |
-| West and east pin match | every ring pin pair | 65 ring pin pairs match (`make pin-match`) | route-05, 281f899 |
+| SLVT share | at most 35% of cells | 8.6% (`make slvt-share` on the final database) | route-06 |
+| Scan | full scan, 16 chains, none across a domain | 15 core_clk chains and 1 apb_clk chain; shift clean through every chain on the final netlist (`make scan-shift`) | route-06 |
+| Static IR drop (est.) | at most 2% per rail | VDD 1.05%, VSS 1.13% (sign-off, M9 pads as sources) | route-06 |
+| Power (est.) | | 91.5 mW with the workload's activity (sign-off) | route-06 |
+| Routing | signals on M1 to M7 | 0 router markers; routing check passes | route-06 |
+| Slew, capacitance, fanout | Liberty limits | pass at SS, TT and FF; worst slew 269.8 ps against 320 ps | route-06 |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (sign-off; ASAP7 has no LVS deck, so the GDS's metal is traced to the cells' pins) | route-06 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two more proved equivalent, two set aside by the RAM rule) | route-06 |
+| Coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | route-06 |
+| Liberty models | within 10 ps of the extracted design on every port path | within 6.2 ps at SS, TT and FF, 1,636 port paths each (`make model-accuracy`) | route-06 |
+| Ring closure of two copies | closes at SS and FF from the models | setup at SS +401.2 ps, hold at FF +68.3 ps, 25 ps of skew between copies (`make ring-closure`) | route-06 |
+| West and east pin match | every ring pin pair | 65 ring pin pairs match (`make pin-match`) | route-06 |
 
 ## What is closed and what is open
 
@@ -63,13 +72,17 @@ Closed:
   `make mutant-proof` for the equivalent mutant.
 - The flow from ORFS synthesis through the project's floorplan, power grid,
   taps, scan swap, placement, scan stitching, clock tree, global and detailed
-  routing, the ECO and the final stage to the GDS, each a scripted stage that
-  restarts from the stage whose inputs changed.
+  routing, the two ECO stages and the final stage to the GDS, each a scripted
+  stage that restarts from the stage whose inputs changed.
 - The power grid over the statistics columns (grid-02), which took the static
   drop from 4.72% / 5.50% to 1.05% / 1.13%.
+- Slew at every corner (route-06): the flow's two-corner sessions now read the
+  SPEF for each corner, placement repair caps fanout at 32, and the eco_slew
+  stage splits and reroutes a net that routing left over the limit
+  (R29 and R30 of the design review).
 - The hand-off views (`make handoff`) and their three checks.
 
-Open: the slew of 11 pins at FF (up to 327.0 ps against 320 ps), in signoff/pending with its cause: the flow's sessions load the slow and fast corners together and do not report these pins, so neither repair nor the ECO acts on them. The next step is the ECO's slew swap from a session with the fast corner alone. Release 1.0 (`signoff run --release`) waits for it, so the repository carries no v1.0 tag.
+Open: nothing in signoff/pending.
 
 Weaknesses found so far:
 - At power-up the two resets must overlap (apb_rst_n low before core_rst_n
@@ -84,13 +97,22 @@ Weaknesses found so far:
   probes of `make bench-probes` see both, but the sign-off mutant check does
   not run them.
 - The ring fault of the closure check adds 500 ps to ring_e's clock-to-output,
-  because the ring's setup slack at SS is over 400 ps. It would stop failing
-  if that slack grew past 500 ps.
-- The model accuracy check's worst port path is core_rst_n's hold at SS, within
-  4 ps of the 10 ps limit, because its pin carries a real wire inside
-  the block that a chip driver sees as one lumped load.
-- The flow's hold repair does not reach its 15 ps margin everywhere, and
-  sign-off hold is +6.4 ps. The integration notes say what the chip may rely on.
+  because the ring's setup slack at SS is over 400 ps (+401.2 ps in route-06).
+  It would stop failing if that slack grew past 500 ps.
+- The model accuracy check's worst port path is core_rst_n's setup at SS, 6.2 ps
+  from the design against the 10 ps limit, because its pin carries a real wire
+  inside the block that a chip driver sees as one lumped load.
+- Sign-off hold is +4.0 ps, although hold repair keeps a 15 ps margin, and the
+  ECO's hold step found no cell on the near paths that it may slow. The
+  integration notes say what the chip may rely on.
+- When eco_slew has a net to split, the router takes the whole block through
+  its iterations again (12 minutes on 8 threads in route-06).
+- The flow does not repeat exactly. A second run from an empty build folder
+  at 28e7a20 gave the same databases up to placement, but its clock-tree
+  stage left three cells in other orientations (two clock lift buffers and
+  one flop), and its later stages differ from there (global-route repair
+  added 425 cells against 396). A rebuild therefore gives its own figures and
+  hand-off views, not the committed ones.
 
 ## Hand-off views
 
@@ -131,8 +153,10 @@ even when one before it fails, and the last line counts them. A clean CI run of 
 hand-off views, runs the clock script, the floorplan check, the scan shift
 and SLVT share on the final database, the four-state run,
 `make bench-probes` and `make mutant-proof`, then the full `signoff run`, and
-last the three hand-off checks. From an empty build folder it takes about
-one and a half hours on 8 threads, 40 minutes of it in detailed routing.
+last the three hand-off checks. From an empty build folder the flow takes
+about an hour to the GDS on 8 threads, 34 minutes of it in detailed routing,
+and 15 minutes more when eco_slew reroutes. The checks and the sign-off run
+take about 35 minutes more.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make drop` (the flow's own static
