@@ -348,7 +348,7 @@ the slew misses of route-05 and route-06.
      - Placement repair caps fanout at 32. The ECO stage eco_slew splits any
        net still over the limit after routing, moving the far half of its
        loads to a new buffer, and reroutes.
-     - route-06 sign-off slew check
+     - route-06 and route-07 sign-off slew check
 
 .. list-table:: Surviving mutants
    :header-rows: 1

@@ -92,9 +92,9 @@ Clock entry
 core_clk enters every copy at the southwest corner of its south edge, from
 the chip's clock spine beneath the array. The block's own tree reaches every
 flop and SRAM clock pin from there. The clock script measured this tree on
-the extracted route-06 database:
+the extracted route-07 database:
 
-.. list-table:: core_clk tree inside the block (route-06)
+.. list-table:: core_clk tree inside the block (route-07)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -102,14 +102,14 @@ the extracted route-06 database:
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 319.7
-     - 66.0
+     - 319.5
+     - 67.1
    * - TT
-     - 265.7
-     - 63.5
+     - 265.5
+     - 63.9
    * - FF
-     - 240.4
-     - 64.4
+     - 240.1
+     - 64.7
 
 The Liberty models carry this insertion inside their arcs. They must be timed
 with propagated clocks. With an ideal clock, OpenSTA takes the model's own
@@ -225,11 +225,12 @@ next such edge.
 The block was closed with a BUFx4 driving every data input, a BUFx8 driving
 each clock, and 2 fF on every output.
 
-Hold inside the block is met with the 8 ps hold uncertainty and 4.0 ps to
-spare at FF on the worst register-to-register path (sign-off of route-06).
-Hold repair keeps a margin of 15 ps, but the extracted layout reads less.
-The chip may take up to 4 ps of that for the small differences that flat
-timing of the abutted copies shows. It must not count on more. Input ports hold with
+Hold inside the block is met with the 8 ps hold uncertainty and 10.4 ps to
+spare at FF on the worst register-to-register path (sign-off of route-07).
+Hold repair keeps a margin of 15 ps, but the extracted layout reads less, and
+another layout of the same flow (route-06) kept only 4.0 ps. The chip may
+take up to 5 ps of the margin for the small differences that flat timing of
+the abutted copies shows. It must not count on more. Input ports hold with
 a minimum budget of 0, so an input must not change before the mean clock
 arrival at the block's registers, and the ring hop's hold margin is the one
 that the ring-closure check prints. In scan shift both clocks run at
@@ -238,7 +239,7 @@ that the ring-closure check prints. In scan shift both clocks run at
 The hand-off SDC writes the reference of these budgets as the clock pin of
 one register that lies near the mean arrival at every corner, and its head
 gives the mean arrival that the budgets assume. For the functional mode on
-the final database of route-06 (17c581f) these were:
+the final database of route-07 (28e7a20) these were:
 
 .. list-table:: Clock latency assumed by the port budgets
    :header-rows: 1
@@ -248,21 +249,21 @@ the final database of route-06 (17c581f) these were:
      - core_clk (ps)
      - apb_clk (ps)
    * - SS
-     - 278.6
-     - 124.9
+     - 277.1
+     - 125.0
    * - TT
-     - 224.5
-     - 96.9
+     - 223.1
+     - 97.1
    * - FF
-     - 197.2
-     - 82.5
+     - 195.8
+     - 82.7
 
-The shift-mode SDC gives its own means, 284.6 ps for core_clk at SS.
+The shift-mode SDC gives its own means, 284.9 ps for core_clk at SS.
 
 Power
 -----
 
-The sign-off run of route-06 gave 91.5 mW at TT with the activity of the
+The sign-off run of route-07 gave 91.5 mW at TT with the activity of the
 bench's sustained workload, 8 pixels a cycle. It rests on the typical-only
 SRAM views and the specification's SRAM powers, so it is an estimate.
 
@@ -285,7 +286,7 @@ The specification allows 2% of static drop per rail from bump to cell. The
 block's share, 1.5% (10.5 mV at the typical 0.7 V), counts from its M9 pads,
 and the chip's grid adds its own share of 0.5% (3.5 mV) on top, from the
 bumps to the pads. Sign-off read 1.05% on VDD and 1.13% on VSS for the block
-in route-06. The figure rests on the estimated SRAM powers and is an
+in route-07. The figure rests on the estimated SRAM powers and is an
 estimate.
 
 Hand-off views

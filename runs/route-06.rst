@@ -123,9 +123,11 @@ further.
 Release
 -------
 
+The release was later made from route-07, the rebuild of this flow from an
+empty build folder, whose layout differs from this one. On route-06,
 ``signoff run signoff/cac.toml --release --out build/signoff/release -j 6``
-then ran in the same checkout with runs/signoff.csv as recorded above, in
-29 minutes:
+ran in the same checkout with runs/signoff.csv as recorded above, in 29
+minutes:
 
 ::
 

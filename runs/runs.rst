@@ -179,3 +179,13 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - 0 router markers, DRC passes; slew passes (1 net split by eco_slew)
      - 50,884 (34 swapped to SLVT)
      - 59%
+   * - route-07
+     - 8165af7, flow 28e7a20, from an empty build folder
+     - final and GDS, make signoff, sign-off PASS (release 1.0)
+     - +10.9 (sign-off); -6.9 before the ECO
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0 router markers, DRC passes; slew passes (1 net split by eco_slew)
+     - 50,913 (55 swapped to SLVT)
+     - 59%

@@ -11,51 +11,52 @@ Firmware reaches it over APB on its own clock.
 
 <img src="runs/final.png" alt="Floorplan of the routed cac, 121.1 x 193.76 um" width="420">
 
-The picture is drawn from the routed GDS of route-06: the layout RAM on the
+The picture is drawn from the routed GDS of route-07: the layout RAM on the
 west edge, the previous-row RAM in the centre and the eight statistics RAMs
 in two columns in the east half, the standard-cell area around them, the pin
 sides, and the M8 and M9 supply straps as thin lines.
 
 **Release 1.0 is signed off.** The release is the commit tagged v1.0. Its
-design, flow and hand-off views are those of 28e7a20, and the commits from
-there to the tag change only documents and runs/. `make signoff` from a clean checkout (route-06:
-the flow from an empty build folder at 6ca4c24, eco_slew and the stages after
-it at 17c581f, the checks at 28e7a20) passed all 13 of its steps with SIGNOFF
-PASS, and `signoff run signoff/cac.toml --release` in that checkout gave
-SIGNOFF PASS with 31 checks passed, the recorded figures among them.
+design and flow are those of 28e7a20 and its hand-off views those of eb496f5,
+and the later commits up to the tag change only documents and runs/.
+route-07 ran `make signoff` in a clean checkout of 28e7a20 with an empty
+build folder, so that every stage ran once with the release's flow. Its
+layout closed, and the steps then failed only on the committed views, which
+came from an earlier layout (route-06). With route-07's own views committed
+(eb496f5), `make signoff` in the same checkout passed all 13 steps with
+SIGNOFF PASS, and `signoff run signoff/cac.toml --release` there gave SIGNOFF
+PASS with 31 checks passed, the recorded figures among them.
 
 ## Targets and results
 
-Figures come from route-06 unless another run is named; runs/runs.rst lists
-every run, with a record of each. The flow ran from a clean checkout with an
-empty build folder at 6ca4c24 to detailed routing, and from 17c581f on
-(eco_slew and the stages after it, whose inputs changed). "Sign-off" means
-`make signoff` in that checkout at 28e7a20, whose only later change is the
-committed hand-off views of this database, as recorded in runs/signoff.csv.
+Figures come from route-07 unless another run is named; runs/runs.rst lists
+every run, with a record of each. "Sign-off" means the sign-off run of
+`make signoff` at eb496f5 on route-07's final database, as recorded in
+runs/signoff.csv.
 Figures marked "est." rest on the typical-only SRAM views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS (5% derate, 30 ps uncertainty) | met | worst slack +10.5 ps, TNS 0 (sign-off, func); shift met | route-06 |
-| Hold at FF, both modes | met | worst slack +4.0 ps (sign-off) | route-06 |
+| core_clk setup at SS (5% derate, 30 ps uncertainty) | met | worst slack +10.9 ps, TNS 0 (sign-off, func); shift met | route-07 |
+| Hold at FF, both modes | met | worst slack +10.4 ps (sign-off) | route-07 |
 | Throughput | 8 pixels a cycle | 8 (`bench_pixels_per_cycle`) | bench workload, sign-off |
 | Alignment loop | at most 13 cycles | 12 (`bench_align_loop_cycles`) | bench loop, sign-off |
-| core_clk insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | SS 319.7 / 66.0 ps, TT 265.7 / 63.5, FF 240.4 / 64.4 (`make clocks`, extracted) | route-06 |
-| Outline | height 1.6 times width, 53% utilization at RTL freeze | 121.1 x 193.76 um (die_area_um2 23464, locked goal); 52.6% placed, 59% routed | route-06 |
-| Placed cells | about 50,000 | 50,884 standard cells in the final database | route-06 |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | SS 319.5 / 67.1 ps, TT 265.5 / 63.9, FF 240.1 / 64.7 (`make clocks`, extracted) | route-07 |
+| Outline | height 1.6 times width, 53% utilization at RTL freeze | 121.1 x 193.76 um (die_area_um2 23464, locked goal); 52.6% placed, 59% routed | route-07 |
+| Placed cells | about 50,000 | 50,913 standard cells in the final database | route-07 |
 | Candidate count | 5 to 15, nearest 50,000 placed cells | 5 | place-01 |
-| SLVT share | at most 35% of cells | 8.6% (`make slvt-share` on the final database) | route-06 |
-| Scan | full scan, 16 chains, none across a domain | 15 core_clk chains and 1 apb_clk chain; shift clean through every chain on the final netlist (`make scan-shift`) | route-06 |
-| Static IR drop (est.) | at most 2% per rail | VDD 1.05%, VSS 1.13% (sign-off, M9 pads as sources) | route-06 |
-| Power (est.) | | 91.5 mW with the workload's activity (sign-off) | route-06 |
-| Routing | signals on M1 to M7 | 0 router markers; routing check passes | route-06 |
-| Slew, capacitance, fanout | Liberty limits | pass at SS, TT and FF; worst slew 269.8 ps against 320 ps | route-06 |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (sign-off; ASAP7 has no LVS deck, so the GDS's metal is traced to the cells' pins) | route-06 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two more proved equivalent, two set aside by the RAM rule) | route-06 |
-| Coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | route-06 |
-| Liberty models | within 10 ps of the extracted design on every port path | within 6.2 ps at SS, TT and FF, 1,636 port paths each (`make model-accuracy`) | route-06 |
-| Ring closure of two copies | closes at SS and FF from the models | setup at SS +401.2 ps, hold at FF +68.3 ps, 25 ps of skew between copies (`make ring-closure`) | route-06 |
-| West and east pin match | every ring pin pair | 65 ring pin pairs match (`make pin-match`) | route-06 |
+| SLVT share | at most 35% of cells | 8.6% (`make slvt-share` on the final database) | route-07 |
+| Scan | full scan, 16 chains, none across a domain | 15 core_clk chains and 1 apb_clk chain; shift clean through every chain on the final netlist (`make scan-shift`) | route-07 |
+| Static IR drop (est.) | at most 2% per rail | VDD 1.05%, VSS 1.13% (sign-off, M9 pads as sources) | route-07 |
+| Power (est.) | | 91.5 mW with the workload's activity (sign-off) | route-07 |
+| Routing | signals on M1 to M7 | 0 router markers; routing check passes | route-07 |
+| Slew, capacitance, fanout | Liberty limits | pass at SS, TT and FF; worst slew 274.6 ps against 320 ps | route-07 |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (sign-off; ASAP7 has no LVS deck, so the GDS's metal is traced to the cells' pins) | route-07 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (one more proved equivalent, three set aside by the RAM rule) | route-07 |
+| Coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | route-07 |
+| Liberty models | within 10 ps of the extracted design on every port path | within 6.2 ps at SS, TT and FF, 1,636 port paths each (`make model-accuracy`) | route-07 |
+| Ring closure of two copies | closes at SS and FF from the models | setup at SS +390.8 ps, hold at FF +68.5 ps, 25 ps of skew between copies (`make ring-closure`) | route-07 |
+| West and east pin match | every ring pin pair | 65 ring pin pairs match (`make pin-match`) | route-07 |
 
 ## What is closed and what is open
 
@@ -76,7 +77,7 @@ Closed:
   stage that restarts from the stage whose inputs changed.
 - The power grid over the statistics columns (grid-02), which took the static
   drop from 4.72% / 5.50% to 1.05% / 1.13%.
-- Slew at every corner (route-06): the flow's two-corner sessions now read the
+- Slew at every corner (route-06 and route-07): the flow's two-corner sessions now read the
   SPEF for each corner, placement repair caps fanout at 32, and the eco_slew
   stage splits and reroutes a net that routing left over the limit
   (R29 and R30 of the design review).
@@ -97,22 +98,25 @@ Weaknesses found so far:
   probes of `make bench-probes` see both, but the sign-off mutant check does
   not run them.
 - The ring fault of the closure check adds 500 ps to ring_e's clock-to-output,
-  because the ring's setup slack at SS is over 400 ps (+401.2 ps in route-06).
-  It would stop failing if that slack grew past 500 ps.
+  because the ring's setup slack at SS can exceed 400 ps (+401.2 ps in
+  route-06, +390.8 ps in route-07). It would stop failing if that slack grew
+  past 500 ps.
 - The model accuracy check's worst port path is core_rst_n's setup at SS, 6.2 ps
   from the design against the 10 ps limit, because its pin carries a real wire
   inside the block that a chip driver sees as one lumped load.
-- Sign-off hold is +4.0 ps, although hold repair keeps a 15 ps margin, and the
-  ECO's hold step found no cell on the near paths that it may slow. The
-  integration notes say what the chip may rely on.
+- Hold at sign-off varies between layouts of the same flow: +4.0 ps in
+  route-06 and +10.4 ps in route-07, although hold repair keeps a 15 ps
+  margin. The integration notes say what the chip may rely on.
 - When eco_slew has a net to split, the router takes the whole block through
-  its iterations again (12 minutes on 8 threads in route-06).
-- The flow does not repeat exactly. A second run from an empty build folder
-  at 28e7a20 gave the same databases up to placement, but its clock-tree
-  stage left three cells in other orientations (two clock lift buffers and
-  one flop), and its later stages differ from there (global-route repair
-  added 425 cells against 396). A rebuild therefore gives its own figures and
-  hand-off views, not the committed ones.
+  its iterations again (12 to 14 minutes on 8 threads). Both routes split
+  the same scan_en branch.
+- The flow does not repeat exactly at a fixed thread count. route-06 and
+  route-07 gave the same databases up to placement, but the clock-tree stage
+  left three cells in other orientations (two clock lift buffers and one
+  flop), and the layouts part from there. A rebuild therefore gives its own
+  figures and hand-off views: route-07's first `make signoff` failed
+  [[rebuilt]] and model accuracy on route-06's committed models (up to
+  21.3 ps). The cause inside the stage was not found.
 
 ## Hand-off views
 
