@@ -77,13 +77,16 @@ Closed:
   stage that restarts from the stage whose inputs changed.
 - The power grid over the statistics columns (grid-02), which took the static
   drop from 4.72% / 5.50% to 1.05% / 1.13%.
-- Slew at every corner (route-06 and route-07): the flow's two-corner sessions now read the
-  SPEF for each corner, placement repair caps fanout at 32, and the eco_slew
-  stage splits and reroutes a net that routing left over the limit
-  (R29 and R30 of the design review).
+- Slew at every corner (route-06 and route-07): the flow's two-corner
+  sessions now read the SPEF for each corner, placement repair caps fanout
+  at 32, and the eco_slew stage splits and reroutes a net that routing left
+  over the limit (R29 and R30 of the design review).
 - The hand-off views (`make handoff`) and their three checks.
 
-Open: nothing in signoff/pending.
+Open: nothing stands in signoff/pending. A rebuild from an empty build
+folder does not give the committed views again (the last weakness below), so
+`make signoff` of such a rebuild fails [[rebuilt]] until its own views are
+committed.
 
 Weaknesses found so far:
 - At power-up the two resets must overlap (apb_rst_n low before core_rst_n
@@ -151,7 +154,7 @@ on 6 threads beside the flow steps on 8: the flow through detailed placement,
 the floorplan and scan check, the scan shift simulation, the SLVT share, the
 four-state reset run, `make bench-probes`, `make mutant-proof`, and
 `signoff run signoff/cac.toml --early` on the placed database. Each step runs
-even when one before it fails, and the last line counts them. A clean CI run of 408a440 with an empty HOME passed its 9 steps in 666 s, with a sign-off run sharing the machine.
+even when one before it fails, and the last line counts them. A clean CI run of e6b27b8 with an empty HOME passed its 9 steps in 644 s.
 
 `make signoff` rebuilds every stage from the checkout to the GDS, builds the
 hand-off views, runs the clock script, the floorplan check, the scan shift
