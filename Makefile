@@ -2,6 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 THREADS = 8
 
+# Placement, repair and routing give another layout at another thread count, so every stage that writes a
+# database or a hand-off view runs at the count that the committed views come from. THREADS sets the checks.
+override LAYOUT_THREADS := 8
+
 BUILD = $(CURDIR)/build/flow
 RESULTS = $(BUILD)/results
 LOGS = $(BUILD)/logs
@@ -36,11 +40,11 @@ INPUTS_place = $(RESULTS)/scan_stitch.odb flow/place.tcl flow/setup.tcl flow/cac
 INPUTS_cts = $(RESULTS)/place.odb flow/cts.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 INPUTS_global_route = $(RESULTS)/cts.odb flow/global_route.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
 INPUTS_detail_route = $(RESULTS)/global_route.odb flow/detail_route.tcl flow/setup.tcl
-INPUTS_eco_slew = $(RESULTS)/detail_route.odb $(RESULTS)/detail_route.spef flow/eco_slew.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
-INPUTS_eco = $(RESULTS)/eco_slew.odb $(RESULTS)/eco_slew.spef flow/eco.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
+INPUTS_eco_route = $(RESULTS)/detail_route.odb $(RESULTS)/detail_route.spef flow/eco_route.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
+INPUTS_eco = $(RESULTS)/eco_route.odb $(RESULTS)/eco_route.spef flow/eco.tcl flow/setup.tcl flow/cac_func.sdc flow/config.mk
 INPUTS_final = $(RESULTS)/eco.odb flow/final.tcl flow/setup.tcl flow/cac_func.sdc flow/cac_shift.sdc flow/config.mk
 
-STAGES = floorplan pdn taps scan_swap global_place scan_stitch place cts global_route detail_route eco_slew eco final
+STAGES = floorplan pdn taps scan_swap global_place scan_stitch place cts global_route detail_route eco_route eco final
 
 .SECONDEXPANSION:
 $(foreach stage,synth $(STAGES),$(STAMPS)/$(stage).hash): $(STAMPS)/%.hash: $$(INPUTS_$$*) FORCE
@@ -50,7 +54,7 @@ $(foreach stage,synth $(STAGES),$(STAMPS)/$(stage).hash): $(STAMPS)/%.hash: $$(I
 
 # SYNTHESIS
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  NUM_CORES=$(THREADS) VERILOG_FILES='$(abspath $(RTL))' RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(BUILD)/objects \
+  NUM_CORES=$(LAYOUT_THREADS) VERILOG_FILES='$(abspath $(RTL))' RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(BUILD)/objects \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
@@ -59,7 +63,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 
 # OPENROAD STAGES
 STAGE = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' \
-  openroad -no_init -threads $(THREADS) -exit
+  openroad -no_init -threads $(LAYOUT_THREADS) -exit
 
 $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -68,7 +72,7 @@ $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(STAMPS)/
 	@test -f $@
 
 # The routed database's parasitics, for the ECO stages
-$(RESULTS)/detail_route.spef $(RESULTS)/eco_slew.spef: $(RESULTS)/%.spef: $(RESULTS)/%.odb flow/extract.tcl
+$(RESULTS)/detail_route.spef $(RESULTS)/eco_route.spef: $(RESULTS)/%.spef: $(RESULTS)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* $(STAGE) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || { tail -20 $(LOGS)/extract_$*.log; exit 1; }
 
 # LAYOUT PICTURE

@@ -1,5 +1,11 @@
 source flow/setup.tcl
 read_db $::env(RESULTS_DIR)/place.odb
+
+# MIRRORING
+# optimize_mirroring visits nets of equal length in the order of their memory addresses. That order is the same
+# in every run only straight after read_db, before any step has run on threads, so the placement's mirroring
+# runs here. At the end of this stage, two runs on one database parted (17,029 cells mirrored against 17,030).
+optimize_mirroring
 load_corners
 read_constraints flow/cac_func.sdc
 check_constrained
@@ -289,7 +295,6 @@ repair_design
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::env(RESULTS_DIR)/eco_slew.odb
+read_db $::env(RESULTS_DIR)/eco_route.odb
 load_corners
 
 # PARASITICS
@@ -7,7 +7,7 @@ load_corners
 # and so depend on the wires of the tree. Each corner reads the SPEF on its own. Read once, the fast corner
 # reduced the wires with the slow pin capacitances and showed none of the 11 slew misses at FF of route-05.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_slew.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_route.spef
 }
 set ::clock_tree_built 1
 read_constraints flow/cac_func.sdc
@@ -114,7 +114,7 @@ for {set round 1} {$round <= 4} {incr round} {
   # After these swaps the session's timing went wrong (setup -1107 ps, where a fresh read of the database
   # gave +16.6 ps), so the parasitics are read again before the next round.
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_slew.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_route.spef
   }
   report_slack "hold round $round, $count cells slowed"
 }

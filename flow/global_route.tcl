@@ -1,5 +1,9 @@
 source flow/setup.tcl
 read_db $::env(RESULTS_DIR)/cts.odb
+
+# MIRRORING
+# The tree's mirroring, straight after read_db for the reason given at the start of the tree stage
+optimize_mirroring
 load_corners
 set ::clock_tree_built 1
 read_constraints flow/cac_func.sdc

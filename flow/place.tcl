@@ -22,7 +22,6 @@ repair_timing -setup -repair_tns 100
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

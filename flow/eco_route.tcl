@@ -10,6 +10,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The nets driven by a cell that insert_buffer made. The tool appends a number to the name given.
+proc new_nets {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${prefix}* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { lappend found [[$iterm getNet] getName] }
+    }
+  }
+  return $found
+}
+
 # SLEW MISSES
 # A few nets read far slower after detailed routing than their global-route estimate: 145 ps to 327 ps on a
 # leaf of the window column select in route-05, under 240 ps to 326 ps on a scan_en branch to 33 clock gates
@@ -27,7 +39,40 @@ foreach scene {slow fast} {
 }
 puts "nets over the slew limit: [llength $nets] ([join $nets {, }])"
 
-if {[llength $nets]} {
+# HOLD MISSES
+# The tree's hold repair leaves 15 ps of margin on placement estimates, and routing took up to 11 ps of it
+# (route-06 signed off at +4.0 ps on a scan hop from Q to SI with no cell between). Every endpoint under 10 ps
+# at FF in either mode, read here on the extracted layout, gets a delay cell in front of it, so that the chip
+# keeps at least 5 ps of hold inside the block. An endpoint with under 60 ps of setup at SS is left and listed.
+set hold_target 10
+set setup_floor 60
+set endpoints [dict create]
+foreach sdc {flow/cac_shift.sdc flow/cac_func.sdc} {
+  read_constraints $sdc
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} { dict set endpoints $name $slack }
+  }
+}
+set endpoints [lsort -stride 2 -index 0 $endpoints]
+set delay_cells {}
+dict for {name slack} $endpoints {
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup < $setup_floor} {
+    puts [format "hold: %s at %.1f ps left, setup %.1f ps" $name $slack $setup]
+    continue
+  }
+  # FF delays of the HB cells at a light load: 12, 19, 27 and 35 ps
+  set need [expr {$hold_target - $slack}]
+  set size [expr {$need < 10 ? 1 : $need < 17 ? 2 : $need < 25 ? 3 : 4}]
+  lappend delay_cells [list $name HB${size}xp67_ASAP7_75t_R]
+}
+puts "endpoints under $hold_target ps of hold: [dict size $endpoints], delay cells to add: [llength $delay_cells]"
+
+if {[llength $nets] || [llength $delay_cells]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
@@ -59,22 +104,33 @@ if {[llength $nets]} {
     incr index
     insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins [get_pins [lmap load $far { lindex $load 0 }]] \
       -location $location -buffer_name eco_slew_${index}_buffer -net_name eco_slew_${index}_net
-    # The tool appends a number to the names given.
-    foreach inst [$block getInsts] {
-      if {![string match eco_slew_${index}_buffer* [$inst getName]]} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { lappend touched [[$iterm getNet] getName] }
-      }
-    }
+    lappend touched {*}[new_nets eco_slew_${index}_buffer]
     lappend touched $name
     puts [format "split %s: %d of %d loads to a %s at (%.1f, %.1f) um" $name [llength $far] [llength $loads] $master {*}$location]
   }
+
+  # DELAY CELLS
+  # Each goes beside its endpoint, on a net of its own.
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  set index 0
+  foreach entry $delay_cells {
+    lassign $entry name master
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    incr index
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_${index}_cell -net_name eco_hold_${index}_net
+    lappend touched [get_full_name $net] {*}[new_nets eco_hold_${index}_cell]
+  }
+  report_slack "with the new cells, their wires unrouted"
 
   # LEGALIZATION
   # Every other cell is locked, so that only the new buffers move.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [string match eco_slew_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match eco_* [$inst getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,16 +145,18 @@ if {[llength $nets]} {
   # through its iterations again (23 minutes on 4 threads for one net in route-05), and leaves other nets
   # much as they were.
   foreach name $touched {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "touched net $name is not in the database" }
+    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
   detailed_route \
-    -output_drc $::env(REPORTS_DIR)/eco_slew_drc.rpt \
+    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_slew_antennas.rpt
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.rpt
   if {![design_is_routed]} { error "nets are left unrouted" }
 }
 
-write_db $::env(RESULTS_DIR)/eco_slew.odb
+write_db $::env(RESULTS_DIR)/eco_route.odb
