@@ -218,7 +218,7 @@ ci:
 # signoff/pending, and the last line counts the steps.
 FINAL = $(RESULTS)/final.odb
 SIGNOFF_STEPS = gds handoff clocks check-floorplan final-scan-shift final-slvt-share xcheck bench-probes mutant-proof \
-  signoff-run model-accuracy ring-closure pin-match
+  signoff-run power-groups model-accuracy ring-closure pin-match
 
 .PHONY: signoff final-scan-shift final-slvt-share signoff-run
 
@@ -233,6 +233,11 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: $(RESULTS)/final.gds
 	signoff run signoff/cac.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The sign-off power by group: standard cells, and the SRAMs by their Liberty tables and by the estimates
+.PHONY: power-groups
+power-groups:
+	python3 flow/power_groups.py build/signoff/cac
 
 signoff:
 	@passed=0; failed=0; \

@@ -249,7 +249,8 @@ Review of the full pass
 The first full pass (route-01) was reviewed against the requirements and the
 sign-off results. Seven findings followed. Two changed the RTL after freeze,
 each with the route-01 report as its reason. R29 and R30 came later, from
-the slew misses of route-05 and route-06.
+the slew misses of route-05 and route-06, and R31 and R32 from the review of
+release 1.0, whose rebuild gave a layout of its own with 3.4 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +350,29 @@ the slew misses of route-05 and route-06.
        net still over the limit after routing, moving the far half of its
        loads to a new buffer, and reroutes.
      - route-06 and route-07 sign-off slew check
+   * - R31
+     - Two runs of the clock-tree stage on one placed database gave
+       databases that differed in three cells' orientation (17,029 against
+       17,030 cells mirrored), so a rebuild gave its own layout and failed
+       the committed views by up to 21.3 ps.
+     - Medium
+     - optimize_mirroring orders nets of equal length by memory address,
+       which repeats only in a session that has just read its database. It
+       runs at the start of the next stage, straight after read_db. Every
+       stage that writes a database or a view runs at a pinned 8 threads.
+     - repeat-01: two rebuilds from empty build folders, compared stage by
+       stage
+   * - R32
+     - Hold repair after the tree keeps 15 ps on placement estimates, but
+       routing took up to 11.6 ps of it: route-06 signed off at +4.0 ps and a
+       rebuild at +3.4 ps, under the 5 ps that the integration notes leave
+       the chip. The worst paths were scan hops from Q to SI with no cell
+       between.
+     - Medium
+     - The ECO stage eco_route (formerly eco_slew) puts a delay cell in
+       front of every endpoint under 10 ps of hold at FF on the extracted
+       layout, in either mode, and reroutes.
+     - repeat-01 sign-off hold at FF
 
 .. list-table:: Surviving mutants
    :header-rows: 1

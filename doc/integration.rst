@@ -264,8 +264,29 @@ Power
 -----
 
 The sign-off run of route-07 gave 91.5 mW at TT with the activity of the
-bench's sustained workload, 8 pixels a cycle. It rests on the typical-only
-SRAM views and the specification's SRAM powers, so it is an estimate.
+bench's sustained workload, 8 pixels a cycle. That total counts the SRAMs
+twice, once by their Liberty tables and once by the specification's
+estimates, so a chip budget should take the standard cells and one of the
+two SRAM figures:
+
+.. list-table:: Power by group, route-07 sign-off
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - mW
+   * - Standard cells (clock network 3.88, flops 0.61, other logic 0.56)
+     - 5.05
+   * - SRAMs by their Liberty tables (est.)
+     - 52.42
+   * - SRAMs by the specification's estimates (est.)
+     - 34.00
+   * - Sign-off total (est.)
+     - 91.47
+
+Every SRAM figure rests on their typical-only views or on the estimates, and
+is an estimate. The block specification derives the estimates and gives the
+split of the SRAM tables by macro.
 
 Each Liberty model also carries an estimate at its own corner: the leakage
 as the cell's leakage, and the dynamic power as the energy on each rising
@@ -398,3 +419,21 @@ on apb_clk, so no chain crosses a clock domain. scan_in[i] and scan_out[i]
 sit next to each other on the north edge. Scan flops have only an inverted
 output, so each chain inverts at every flop, and the tester's patterns must
 allow for it.
+
+Both sign-off modes hold scan_en by case analysis (1 in shift, 0 in the
+functional mode), so neither hand-off SDC times the port itself. The layout
+timed scan_en over ten core_clk periods with 500 ps of external delay, and
+the chip must meet the same:
+
+* scan_en changes only between shift and capture, never while a pattern
+  shifts or captures.
+* A change starts at the port no earlier than a rising edge of core_clk and
+  at most 500 ps after it.
+* The next active edge of either clock comes at least 10 ns after that edge.
+  At the 100 MHz shift clock this is one shift period.
+
+Launch off shift at speed is therefore not supported. Capture at 1 GHz
+(launch off capture) is, once scan_en has settled, because the functional
+mode times every path from a flop's Q to the next flop's D at 1 GHz with
+scan_en at 0. The stand-alone SDC of each mode carries the same note in its
+head.

@@ -665,13 +665,49 @@ Signals route on M1 to M7, and M8 and M9 carry only power.
      - Straps and the block's supply pins
 
 The block draws 34 mW in its SRAMs (8 + 8 x 3 + 2 mW, the estimated SRAM
-powers for the analysis) and 20 to 25 mW in logic. Over 23,464 um2 that is
-about 2.4 W/mm2. The eight statistics RAMs alone put 24 mW into the 8,195 um2
-of the east half (2.9 W/mm2) before their lanes are counted, so the densest
-current is drawn under the two statistics columns. The sign-off power
-analysis of route-01 read 92.5 mW with the workload run's activity (an
-estimate, since the SRAMs have typical-only views), about 3.9 W/mm2, so the
-logic draws about 58 mW, over twice the planning figure.
+powers for the analysis) and 20 to 25 mW in logic by the plan. Over
+23,464 um2 that is about 2.4 W/mm2. The eight statistics RAMs alone put
+24 mW into the 8,195 um2 of the east half (2.9 W/mm2) before their lanes are
+counted, so the densest current is drawn under the two statistics columns.
+
+The sign-off power analysis runs at TT with the workload run's activity, and
+its total adds three parts, shown here for route-07 (``make power-groups``):
+
+.. list-table:: Sign-off power by group, route-07
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Group
+     - mW
+     - Source
+   * - Clock network (tree buffers and clock gates)
+     - 3.88
+     - Cell Liberty, workload activity
+   * - Flops
+     - 0.61
+     - Cell Liberty, workload activity
+   * - Other logic
+     - 0.56
+     - Cell Liberty, workload activity
+   * - Standard cells
+     - 5.05
+     - Sum of the three rows above
+   * - SRAMs by their Liberty tables (est.)
+     - 52.42
+     - 5.51 for each 128x64 and for the 64x64, 2.84 for the 256x256
+   * - SRAMs by the estimates above (est.)
+     - 34.00
+     - 8 + 8 x 3 + 2 mW
+   * - Sign-off total (est.)
+     - 91.47
+     - All three groups
+
+The two SRAM rows describe the same ten macros, so the sign-off total counts
+them twice. The standard cells draw about 5 mW, a fifth of the planning
+figure for logic, and three quarters of it is the clock network. The block
+as a whole draws about 39 mW with the SRAM estimates, or about 57 mW by the
+SRAM views' own tables. Every figure with an SRAM in it rests on their
+typical-only views or on the estimates, and is an estimate.
 
 The specification limits the static drop to 2% per rail, and the drops of the
 chip and the block add. We keep 1.5% for the block (10.5 mV at the typical

@@ -66,5 +66,8 @@ for cell in result.each_cell():
 if errors:
     raise RuntimeError(f"{errors} errors, {gds_file} not written")
 
-result.write(gds_file)
+# No time stamps, so that two builds of one layout give the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
 print(f"wrote {gds_file}")

@@ -21,8 +21,8 @@ clock-tree stage printed the same figures, but its database differed:
 
 Instances, masters, locations and connections were otherwise the same. Three
 more runs of optimize_mirroring on route-06's clock-tree database, side by
-side, mirrored the same 2,455 cells each, so the difference arises earlier in
-the stage and was not traced further. From there the runs part:
+side, mirrored the same 2,455 cells each. That database was already
+mirrored, so these runs did not clear the command (see repeat-01). From there the runs part:
 
 ::
 
@@ -126,5 +126,7 @@ minutes:
      - +401.2 ps
      - +390.8 ps
 
-Not done: the cause of the difference inside the clock-tree stage was not
-found, so a further rebuild will again give views of its own.
+The cause of the difference was found later (repeat-01): optimize_mirroring
+at the end of the clock-tree stage orders nets of equal length by memory
+address. The runs of it that cleared it here read the mirrored database
+again, which is another input, so they proved nothing about the stage.
