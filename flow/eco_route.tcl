@@ -151,10 +151,25 @@ if {[llength $nets] || [llength $delay_cells]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  detailed_route \
-    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+
+  # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched, since the
+  # routed wires around it block every access. That net's wires are removed too, and routing runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> name pin]} { error $message }
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    puts "attempt $attempt: no access to $name/$pin, wires of [$net getName] removed"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.rpt
   if {![design_is_routed]} { error "nets are left unrouted" }
 }
