@@ -65,10 +65,24 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 STAGE = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' \
   openroad -no_init -threads $(LAYOUT_THREADS) -exit
 
-$(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(STAMPS)/%.hash
+$(foreach stage,$(filter-out eco_route,$(STAGES)),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -f $@
 	$(STAGE) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
+	@test -f $@
+
+# The ECO router can stop on a pin without an access point. The stage then lists that pin's net in
+# eco_route_nets.txt and runs again, up to three times, with the net's wires removed too.
+$(RESULTS)/eco_route.odb: $(STAMPS)/eco_route.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $@ $(RESULTS)/eco_route_nets.txt
+	@for attempt in 1 2 3; do \
+	  echo "$(STAGE) flow/eco_route.tcl > $(LOGS)/eco_route.log (attempt $$attempt)"; \
+	  if $(STAGE) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1; then exit 0; fi; \
+	  cp $(LOGS)/eco_route.log $(LOGS)/eco_route_attempt$$attempt.log; \
+	  grep -q "^retry:" $(LOGS)/eco_route.log || { tail -20 $(LOGS)/eco_route.log; exit 1; }; \
+	done; \
+	tail -20 $(LOGS)/eco_route.log; exit 1
 	@test -f $@
 
 # The routed database's parasitics, for the ECO stages

@@ -141,35 +141,47 @@ if {[llength $nets] || [llength $delay_cells]} {
   check_placement -verbose
 
   # ROUTING
-  # The wires of the split nets are removed, since their pins changed. The router then takes the whole block
-  # through its iterations again (23 minutes on 4 threads for one net in route-05), and leaves other nets
-  # much as they were.
+  # The wires of the split nets and of the nets in front of the delay cells are removed, since their pins
+  # changed. The router then takes the whole block through its iterations again (12 to 15 minutes on 8 threads),
+  # and leaves other nets much as they were.
+  # It can also stop on a pin that finds no access point among the routed wires around it (DRT-1231), on a net
+  # that was not touched. A second detailed_route in the same session then left 20 shorts on the rerouted nets,
+  # so that pin's net goes into eco_route_nets.txt instead, and make runs the stage again from the routed
+  # database with that net's wires removed as well.
+  set listed $::env(RESULTS_DIR)/eco_route_nets.txt
+  if {[file exists $listed]} {
+    set file [open $listed]
+    lappend touched {*}[split [string trim [read $file]] "\n"]
+    close $file
+  }
   foreach name $touched {
     set net [$block findNet $name]
-    if {$net eq "NULL"} { error "touched net $name is not in the database" }
+    if {$net eq "NULL"} { error "net $name is not in the database" }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
 
-  # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched, since the
-  # routed wires around it block every access. That net's wires are removed too, and routing runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> name pin]} { error $message }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> name pin]} { error $message }
     set net [[[$block findInst $name] findITerm $pin] getNet]
-    puts "attempt $attempt: no access to $name/$pin, wires of [$net getName] removed"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set file [open $listed a]
+    puts $file [$net getName]
+    close $file
+    puts "retry: no access point on $name/$pin, so the wires of [$net getName] go as well"
+    error $message
   }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+  if {![llength $counts]} { error "the router printed no violation count" }
+  if {[lindex $counts end]} { error "detailed routing left [lindex $counts end] markers" }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.rpt
   if {![design_is_routed]} { error "nets are left unrouted" }
 }
