@@ -101,11 +101,12 @@ if {[llength $nets] || [llength $delay_cells]} {
     set master [get_property [get_cells -of_objects $driver] ref_name]
     if {![string match BUF* $master]} { set master BUFx8_ASAP7_75t_L }
 
+    # The database escapes brackets in net names, which STA's names leave bare.
+    set split_net [[[sta::sta_to_db_pin $driver] getNet] getName]
     incr index
     insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins [get_pins [lmap load $far { lindex $load 0 }]] \
       -location $location -buffer_name eco_slew_${index}_buffer -net_name eco_slew_${index}_net
-    lappend touched {*}[new_nets eco_slew_${index}_buffer]
-    lappend touched $name
+    lappend touched {*}[new_nets eco_slew_${index}_buffer] $split_net
     puts [format "split %s: %d of %d loads to a %s at (%.1f, %.1f) um" $name [llength $far] [llength $loads] $master {*}$location]
   }
 
@@ -118,11 +119,12 @@ if {[llength $nets] || [llength $delay_cells]} {
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set driving_net [[[sta::sta_to_db_pin $pin] getNet] getName]
     incr index
     insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_${index}_cell -net_name eco_hold_${index}_net
-    lappend touched [get_full_name $net] {*}[new_nets eco_hold_${index}_cell]
+    lappend touched $driving_net {*}[new_nets eco_hold_${index}_cell]
   }
   report_slack "with the new cells, their wires unrouted"
 
