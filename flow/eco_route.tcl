@@ -111,14 +111,16 @@ if {[llength $nets] || [llength $delay_cells]} {
   }
 
   # DELAY CELLS
-  # Each goes beside its endpoint, on a net of its own.
+  # Each goes beside its endpoint pin, on a net of its own. Placed at the instance's origin, the one in front of
+  # an SRAM input in route-09 landed 96 um from the pin and drove 360 ps of slew at SS.
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   set index 0
   foreach entry $delay_cells {
     lassign $entry name master
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} { error "$name has no location" }
     set driving_net [[[sta::sta_to_db_pin $pin] getNet] getName]
     incr index
     insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins $pin \
