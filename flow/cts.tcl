@@ -252,6 +252,12 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "clock lift buffers: $lifted"
 
+# SCAN ORDER
+# The chains from global placement join flops on different leaves of the tree, and hold repair gave most of those
+# hops a delay cell on SI. A hop within one leaf needs none, because the SI hold time is negative at FF, so the
+# chains are ordered again by leaf once the leaves are known.
+source flow/scan_order.tcl
+
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

@@ -38,8 +38,13 @@ proc read_constraints {sdc} {
   # The flow leaves scan_en free, so that its tree is buffered and the shift paths are timed and repaired.
   # The sign-off modes hold it by case analysis.
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock core_clk -max 500 [get_ports scan_en]
-  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+
+  # Like every other port, scan_en counts from the mean clock arrival at the registers. at_mean_arrival comes
+  # from the sdc.tcl that both mode files source.
+  set scan_outside [at_mean_arrival core_clk]
+  set_input_delay {*}$scan_outside -max 500 [get_ports scan_en]
+  set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
+
   # The tester changes scan_en only between shift and capture and gives it one shift period (10 ns) to settle,
   # so its paths are timed over ten core_clk cycles.
   set_multicycle_path 10 -setup -from [get_ports scan_en]
