@@ -346,7 +346,7 @@ release 1.0, whose rebuild gave a layout of its own with 3.4 ps of hold.
        240 ps to 326 ps at FF and 323 ps at SS (route-06). No slew margin at
        global route sees them, and a stronger driver mends 2 to 6 ps.
      - Medium
-     - Placement repair caps fanout at 32. The ECO stage eco_slew splits any
+     - Placement repair caps fanout at 32. The ECO stage eco_slew (now eco_route) splits any
        net still over the limit after routing, moving the far half of its
        loads to a new buffer, and reroutes.
      - route-06 and route-07 sign-off slew check

@@ -92,9 +92,9 @@ Clock entry
 core_clk enters every copy at the southwest corner of its south edge, from
 the chip's clock spine beneath the array. The block's own tree reaches every
 flop and SRAM clock pin from there. The clock script measured this tree on
-the extracted route-07 database:
+the extracted route-08 database:
 
-.. list-table:: core_clk tree inside the block (route-07)
+.. list-table:: core_clk tree inside the block (route-08)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -102,14 +102,14 @@ the extracted route-07 database:
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 319.5
-     - 67.1
+     - 321.4
+     - 69.1
    * - TT
-     - 265.5
-     - 63.9
+     - 267.4
+     - 65.6
    * - FF
-     - 240.1
-     - 64.7
+     - 242.1
+     - 66.5
 
 The Liberty models carry this insertion inside their arcs. They must be timed
 with propagated clocks. With an ideal clock, OpenSTA takes the model's own
@@ -225,12 +225,13 @@ next such edge.
 The block was closed with a BUFx4 driving every data input, a BUFx8 driving
 each clock, and 2 fF on every output.
 
-Hold inside the block is met with the 8 ps hold uncertainty and 10.4 ps to
-spare at FF on the worst register-to-register path (sign-off of route-07).
-Hold repair keeps a margin of 15 ps, but the extracted layout reads less, and
-another layout of the same flow (route-06) kept only 4.0 ps. The chip may
-take up to 5 ps of the margin for the small differences that flat timing of
-the abutted copies shows. It must not count on more. Input ports hold with
+Hold inside the block is met with the 8 ps hold uncertainty and 10.6 ps to
+spare at FF on the worst register-to-register path (sign-off of route-08).
+The flow's last routing step puts a delay cell in front of every endpoint
+under 10 ps on the extracted layout, so every layout of the flow keeps that
+much, and a rebuild gives this same layout. The chip may take up to 5 ps of
+the margin for the small differences that flat timing of the abutted copies
+shows. It must not count on more. Input ports hold with
 a minimum budget of 0, so an input must not change before the mean clock
 arrival at the block's registers, and the ring hop's hold margin is the one
 that the ring-closure check prints. In scan shift both clocks run at
@@ -239,7 +240,7 @@ that the ring-closure check prints. In scan shift both clocks run at
 The hand-off SDC writes the reference of these budgets as the clock pin of
 one register that lies near the mean arrival at every corner, and its head
 gives the mean arrival that the budgets assume. For the functional mode on
-the final database of route-07 (28e7a20) these were:
+the final database of route-08 these were:
 
 .. list-table:: Clock latency assumed by the port budgets
    :header-rows: 1
@@ -249,27 +250,27 @@ the final database of route-07 (28e7a20) these were:
      - core_clk (ps)
      - apb_clk (ps)
    * - SS
-     - 277.1
-     - 125.0
+     - 277.4
+     - 124.9
    * - TT
-     - 223.1
-     - 97.1
+     - 223.3
+     - 97.0
    * - FF
-     - 195.8
-     - 82.7
+     - 196.1
+     - 82.6
 
-The shift-mode SDC gives its own means, 284.9 ps for core_clk at SS.
+The shift-mode SDC gives its own means, 285.8 ps for core_clk at SS.
 
 Power
 -----
 
-The sign-off run of route-07 gave 91.5 mW at TT with the activity of the
+The sign-off run of route-08 gave 91.5 mW at TT with the activity of the
 bench's sustained workload, 8 pixels a cycle. That total counts the SRAMs
 twice, once by their Liberty tables and once by the specification's
 estimates, so a chip budget should take the standard cells and one of the
 two SRAM figures:
 
-.. list-table:: Power by group, route-07 sign-off
+.. list-table:: Power by group, route-08 sign-off
    :header-rows: 1
    :widths: 60 40
 
@@ -307,7 +308,7 @@ The specification allows 2% of static drop per rail from bump to cell. The
 block's share, 1.5% (10.5 mV at the typical 0.7 V), counts from its M9 pads,
 and the chip's grid adds its own share of 0.5% (3.5 mV) on top, from the
 bumps to the pads. Sign-off read 1.05% on VDD and 1.13% on VSS for the block
-in route-07. The figure rests on the estimated SRAM powers and is an
+in route-08. The figure rests on the estimated SRAM powers and is an
 estimate.
 
 Hand-off views

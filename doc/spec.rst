@@ -671,9 +671,9 @@ powers for the analysis) and 20 to 25 mW in logic by the plan. Over
 counted, so the densest current is drawn under the two statistics columns.
 
 The sign-off power analysis runs at TT with the workload run's activity, and
-its total adds three parts, shown here for route-07 (``make power-groups``):
+its total adds three parts, shown here for route-08 (``make power-groups``):
 
-.. list-table:: Sign-off power by group, route-07
+.. list-table:: Sign-off power by group, route-08
    :header-rows: 1
    :widths: 50 16 34
 

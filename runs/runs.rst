@@ -189,3 +189,33 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - 0 router markers, DRC passes; slew passes (1 net split by eco_slew)
      - 50,913 (55 swapped to SLVT)
      - 59%
+   * - repeat-01 (A and B)
+     - 8165af7, flow c4fb29a, eco_route from e5e78d9, two rebuilds from empty build folders
+     - final, GDS and hand-off views, equal byte for byte in A and B
+     - +10.9 (flow); -3.4 before the ECO
+     - 0
+     - +10.6 (flow)
+     - 0
+     - 0 router markers after eco_route's second attempt
+     - 50,913 (64 swapped to SLVT)
+     - 59%
+   * - route-08
+     - 8165af7, flow e5e78d9, from an empty build folder
+     - final and GDS, make signoff, sign-off PASS (release 1.0.1)
+     - +10.9 (sign-off); -3.4 before the ECO
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0 router markers, DRC passes; slew passes (1 net split by eco_route)
+     - 50,913 (64 swapped to SLVT)
+     - 59%
+   * - route-09
+     - 8165af7, flow e5e78d9 with the scan order of 46c39f9 and c0e07fc, from an empty build folder
+     - final and GDS, make signoff with its own views, sign-off FAIL (1 slew pin, record)
+     - +13.4 (sign-off); -17.4 before the ECO
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 router markers, DRC passes; slew 359.9 ps on one delay cell's output
+     - 46,761 (96 swapped to SLVT)
+     - 57%

@@ -6,11 +6,11 @@ cac,core_area_um2,22762.6
 cac,die_area_um2,23464.3
 cac,excepted_endpoints,340
 cac,exceptions,10
-cac,hold_slack_ns,0.010376
+cac,hold_slack_ns,0.010646
 cac,max_delays_ns,6
 cac,period_ns,1
-cac,power_mw,91.4665
-cac,setup_slack_ns,0.010863
+cac,power_mw,91.4717
+cac,setup_slack_ns,0.010943
 cac,synth_cells,42372
 cac,timed_endpoints,39990
-cac,wire_length_um,395874
+cac,wire_length_um,395912

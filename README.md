@@ -11,52 +11,59 @@ Firmware reaches it over APB on its own clock.
 
 <img src="runs/final.png" alt="Floorplan of the routed cac, 121.1 x 193.76 um" width="420">
 
-The picture is drawn from the routed GDS of route-07: the layout RAM on the
+The picture is drawn from the routed GDS of route-08: the layout RAM on the
 west edge, the previous-row RAM in the centre and the eight statistics RAMs
 in two columns in the east half, the standard-cell area around them, the pin
 sides, and the M8 and M9 supply straps as thin lines.
 
-**Release 1.0 is signed off.** The release is the commit tagged v1.0. Its
-design and flow are those of 28e7a20 and its hand-off views those of eb496f5,
-and the later commits up to the tag change only documents and runs/.
-route-07 ran `make signoff` in a clean checkout of 28e7a20 with an empty
-build folder, so that every stage ran once with the release's flow. Its
-layout closed, and the steps then failed only on the committed views, which
-came from an earlier layout (route-06). With route-07's own views committed
-(eb496f5), `make signoff` in the same checkout passed all 13 steps with
-SIGNOFF PASS, and `signoff run signoff/cac.toml --release` there gave SIGNOFF
-PASS with 31 checks passed, the recorded figures among them.
+**Release 1.0.1 is signed off.** The release is commit e5e78d9. route-08
+ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout of
+that commit with an empty build folder: all 14 steps passed with SIGNOFF
+PASS (30 checks), the committed hand-off views were left unchanged, and
+`signoff run signoff/cac.toml --release` in the same checkout then gave
+SIGNOFF PASS (31 checks, the recorded figures among them). The
+repository holds no tags, so releases are named by commit. Release 1.0
+(route-07's layout, commit cf0110d) held only for its own build folder,
+because the flow did not repeat.
+
+Release 1.0.1 changes no RTL and no target. Its flow repeats: two rebuilds
+from empty build folders gave byte-equal databases at every stage, the same
+GDS and the same hand-off views (repeat-01), and route-08 was a third. The
+commits after e5e78d9 fix two faults of eco_route that the release's layout
+does not meet (c0e07fc and 6e115bd), start release 1.1 (46c39f9, see below),
+and change documents and runs/. The head is therefore not signed off: its
+flow gives another layout than the committed views.
 
 ## Targets and results
 
-Figures come from route-07 unless another run is named; runs/runs.rst lists
+Figures come from route-08 unless another run is named; runs/runs.rst lists
 every run, with a record of each. "Sign-off" means the sign-off run of
-`make signoff` at eb496f5 on route-07's final database, as recorded in
-runs/signoff.csv.
+`make signoff` in route-08, as recorded in runs/signoff.csv.
 Figures marked "est." rest on the typical-only SRAM views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS (5% derate, 30 ps uncertainty) | met | worst slack +10.9 ps, TNS 0 (sign-off, func); shift met | route-07 |
-| Hold at FF, both modes | met | worst slack +10.4 ps (sign-off) | route-07 |
+| core_clk setup at SS (5% derate, 30 ps uncertainty) | met | worst slack +10.9 ps, TNS 0 (sign-off, func); shift met | route-08 |
+| Hold at FF, both modes | met, with at least 5 ps left for the chip | worst slack +10.6 ps (sign-off) | route-08 |
 | Throughput | 8 pixels a cycle | 8 (`bench_pixels_per_cycle`) | bench workload, sign-off |
 | Alignment loop | at most 13 cycles | 12 (`bench_align_loop_cycles`) | bench loop, sign-off |
-| core_clk insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | SS 319.5 / 67.1 ps, TT 265.5 / 63.9, FF 240.1 / 64.7 (`make clocks`, extracted) | route-07 |
-| Outline | height 1.6 times width, 53% utilization at RTL freeze | 121.1 x 193.76 um (die_area_um2 23464, locked goal); 52.6% placed, 59% routed | route-07 |
-| Placed cells | about 50,000 | 50,913 standard cells in the final database | route-07 |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS, TT and FF | SS 321.4 / 69.1 ps, TT 267.4 / 65.6, FF 242.1 / 66.5 (`make clocks`, extracted) | route-08 |
+| Outline | height 1.6 times width, 53% utilization at RTL freeze | 121.1 x 193.76 um (die_area_um2 23464, locked goal); 52.6% placed, 59% routed | route-08 |
+| Placed cells | about 50,000 | 50,913 standard cells in the final database | route-08 |
 | Candidate count | 5 to 15, nearest 50,000 placed cells | 5 | place-01 |
-| SLVT share | at most 35% of cells | 8.6% (`make slvt-share` on the final database) | route-07 |
-| Scan | full scan, 16 chains, none across a domain | 15 core_clk chains and 1 apb_clk chain; shift clean through every chain on the final netlist (`make scan-shift`) | route-07 |
-| Static IR drop (est.) | at most 2% per rail | VDD 1.05%, VSS 1.13% (sign-off, M9 pads as sources) | route-07 |
-| Power (est.) | | 91.5 mW with the workload's activity (sign-off) | route-07 |
-| Routing | signals on M1 to M7 | 0 router markers; routing check passes | route-07 |
-| Slew, capacitance, fanout | Liberty limits | pass at SS, TT and FF; worst slew 274.6 ps against 320 ps | route-07 |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (sign-off; ASAP7 has no LVS deck, so the GDS's metal is traced to the cells' pins) | route-07 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (one more proved equivalent, three set aside by the RAM rule) | route-07 |
-| Coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | route-07 |
-| Liberty models | within 10 ps of the extracted design on every port path | within 6.2 ps at SS, TT and FF, 1,636 port paths each (`make model-accuracy`) | route-07 |
-| Ring closure of two copies | closes at SS and FF from the models | setup at SS +390.8 ps, hold at FF +68.5 ps, 25 ps of skew between copies (`make ring-closure`) | route-07 |
-| West and east pin match | every ring pin pair | 65 ring pin pairs match (`make pin-match`) | route-07 |
+| SLVT share | at most 35% of cells | 8.7% (`make slvt-share` on the final database) | route-08 |
+| Scan | full scan, 16 chains, none across a domain | 15 core_clk chains and 1 apb_clk chain; shift clean through every chain on the final netlist (`make scan-shift`) | route-08 |
+| Static IR drop (est.) | at most 2% per rail | VDD 1.05%, VSS 1.13% (sign-off, M9 pads as sources) | route-08 |
+| Power (est.) | | sign-off total 91.47 mW with the workload's activity: standard cells 5.05 mW (clock network 3.88, flops 0.61, other logic 0.56), SRAMs 52.42 mW by their Liberty tables and again 34.00 mW by the specification's estimates (`make power-groups`) | route-08 |
+| Routing | signals on M1 to M7 | 0 router markers; routing check passes | route-08 |
+| Slew, capacitance, fanout | Liberty limits | pass at SS, TT and FF; worst slew 277.7 ps against 320 ps | route-08 |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass (sign-off; ASAP7 has no LVS deck, so the GDS's metal is traced to the cells' pins) | route-08 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (two more proved equivalent, two set aside by the RAM rule) | route-08 |
+| Coverage | 90% of lines and of branches | 99.8% of lines, 99.2% of branches | route-08 |
+| Liberty models | within 10 ps of the extracted design on every port path | within 5.9 ps at SS, TT and FF, 1,636 port paths each (`make model-accuracy`) | route-08 |
+| Ring closure of two copies | closes at SS and FF from the models | setup at SS +384.7 ps, hold at FF +69.0 ps, 25 ps of skew between copies (`make ring-closure`) | route-08 |
+| West and east pin match | every ring pin pair | 65 ring pin pairs match (`make pin-match`) | route-08 |
+| Rebuild | the same layout and views from any clean checkout | two rebuilds from empty build folders byte-equal at every stage and in every view (SPEF but for its date line); route-08 a third | repeat-01, route-08 |
 
 ## What is closed and what is open
 
@@ -79,14 +86,35 @@ Closed:
   drop from 4.72% / 5.50% to 1.05% / 1.13%.
 - Slew at every corner (route-06 and route-07): the flow's two-corner
   sessions now read the SPEF for each corner, placement repair caps fanout
-  at 32, and the eco_slew stage splits and reroutes a net that routing left
+  at 32, and the eco_route stage splits and reroutes a net that routing left
   over the limit (R29 and R30 of the design review).
+- A flow that repeats (repeat-01, R31): optimize_mirroring ordered nets of
+  equal length by memory address, so it now runs straight after read_db at
+  the start of the next stage. Every stage that writes a database or a view
+  runs at 8 threads whatever THREADS says, and the GDS carries no time
+  stamps.
+- Hold with margin for the chip (R32): eco_route puts a delay cell in front
+  of every endpoint under 10 ps of hold at FF on the extracted layout, so
+  sign-off keeps more than the 5 ps that the integration notes leave the chip.
+- The power figure by group, and what the chip must meet on scan_en, in the
+  specification and the integration notes.
 - The hand-off views (`make handoff`) and their three checks.
 
-Open: nothing stands in signoff/pending. A rebuild from an empty build
-folder does not give the committed views again (the last weakness below), so
-`make signoff` of such a rebuild fails [[rebuilt]] until its own views are
-committed.
+Open: nothing stands in signoff/pending for release 1.0.1.
+
+Toward release 1.1 (area recovery), at the head: the scan chains are ordered
+again inside the tree stage, by clock leaf (flow/scan_order.tcl), and
+scan_en's budget counts from the mean clock arrival like every other port's.
+route-09 ran this flow once from an empty build folder: the tree stage added
+2,726 delay cells instead of 6,826, and 782 of them drive a scan input
+instead of 5,276 (-85%). The final database holds 46,761 standard cells
+instead of 50,913, with setup +13.4 ps and hold +9.8 ps at sign-off. Its
+sign-off failed on one pin's slew, at a delay cell that eco_route placed
+96 um from its SRAM pin (fixed at 6e115bd, not rerun), and on the record,
+which holds 1.0.1's figures. Still open for 1.1: the floorplan and scan check
+and the swapped_scan_links fault on the new chain order, a second rebuild,
+the views, the release run, the size statement in the specification, and the
+before-and-after table of the README.
 
 Weaknesses found so far:
 - At power-up the two resets must overlap (apb_rst_n low before core_rst_n
@@ -94,7 +122,8 @@ Weaknesses found so far:
   APB side's unknown request flops as a request.
 - The flow repairs with scan_en left free and a 10-cycle multicycle path from
   that port (flow/setup.tcl). The sign-off modes hold scan_en by case
-  analysis, so that exception is the flow's alone.
+  analysis, so that exception is the flow's alone. The integration notes and
+  the head of each hand-off SDC state what the chip must meet on scan_en.
 - Two mutants of the sign-off draw survive its bench: the held-on stage-1
   gate enable of a statistics lane and the inverted write clock of a
   statistics RAM change nothing at the ports in zero-delay simulation. The
@@ -102,24 +131,27 @@ Weaknesses found so far:
   not run them.
 - The ring fault of the closure check adds 500 ps to ring_e's clock-to-output,
   because the ring's setup slack at SS can exceed 400 ps (+401.2 ps in
-  route-06, +390.8 ps in route-07). It would stop failing if that slack grew
+  route-06, +384.7 ps in route-08). It would stop failing if that slack grew
   past 500 ps.
-- The model accuracy check's worst port path is core_rst_n's setup at SS, 6.2 ps
+- The model accuracy check's worst port path is core_rst_n's hold at SS, 5.9 ps
   from the design against the 10 ps limit, because its pin carries a real wire
   inside the block that a chip driver sees as one lumped load.
-- Hold at sign-off varies between layouts of the same flow: +4.0 ps in
-  route-06 and +10.4 ps in route-07, although hold repair keeps a 15 ps
-  margin. The integration notes say what the chip may rely on.
-- When eco_slew has a net to split, the router takes the whole block through
-  its iterations again (12 to 14 minutes on 8 threads). Both routes split
-  the same scan_en branch.
-- The flow does not repeat exactly at a fixed thread count. route-06 and
-  route-07 gave the same databases up to placement, but the clock-tree stage
-  left three cells in other orientations (two clock lift buffers and one
-  flop), and the layouts part from there. A rebuild therefore gives its own
-  figures and hand-off views: route-07's first `make signoff` failed
-  [[rebuilt]] and model accuracy on route-06's committed models (up to
-  21.3 ps). The cause inside the stage was not found.
+- When eco_route has a net to split or a delay cell to place, the router
+  takes the whole block through its iterations again (about 15 minutes on 8
+  threads). In route-08 it also stopped once on a pin without access point
+  (DRT-1231) on a net that was not touched, and make ran the stage again with
+  that net's wires removed, which costs about 5 minutes more.
+- At e5e78d9, eco_route names the nets in front of its delay cells by STA's
+  names, which the database does not find when they hold brackets ("net
+  u_lbuf.u_ram.write_data[144] is not in the database", seen in a trial of
+  the next release's flow). route-08 placed no delay cell and split only
+  net371, so the release is not affected. c0e07fc takes the names from the
+  database; it was run in that trial, and not in a rebuild of the release.
+- optimize_mirroring orders nets by memory address inside the tool. The flow
+  runs it where that order repeated (12 of 12 fresh sessions), but a change
+  of the tool's memory layout could still move it.
+- The layout depends on the thread count, so the committed views hold only
+  for the pinned 8 threads (LAYOUT_THREADS).
 
 ## Hand-off views
 
@@ -150,26 +182,34 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/cac.toml --only lock,design,bench,coverage,mutants`
-on 6 threads beside the flow steps on 8: the flow through detailed placement,
+on 6 threads beside the flow steps: the flow through detailed placement,
 the floorplan and scan check, the scan shift simulation, the SLVT share, the
 four-state reset run, `make bench-probes`, `make mutant-proof`, and
 `signoff run signoff/cac.toml --early` on the placed database. Each step runs
-even when one before it fails, and the last line counts them. A clean CI run of e6b27b8 with an empty HOME passed its 9 steps in 644 s.
+even when one before it fails, and the last line counts them. A clean CI run
+of 46c39f9 with an empty HOME passed its 9 steps in 612 s ("ci: 9 passed,
+0 failed"). The commits after it change only documents and runs/.
 
 `make signoff` rebuilds every stage from the checkout to the GDS, builds the
 hand-off views, runs the clock script, the floorplan check, the scan shift
 and SLVT share on the final database, the four-state run,
-`make bench-probes` and `make mutant-proof`, then the full `signoff run`, and
-last the three hand-off checks. From an empty build folder the flow takes
-about an hour to the GDS on 8 threads, 34 minutes of it in detailed routing,
-and 15 minutes more when eco_slew reroutes. The checks and the sign-off run
-take about 35 minutes more.
+`make bench-probes` and `make mutant-proof`, then the full `signoff run`,
+`make power-groups` (the sign-off power by group), and last the three
+hand-off checks. From an empty build folder the flow took 108 minutes to the
+GDS in route-08, on a machine shared with another 8-thread run: 52 in
+detailed routing and 31 in eco_route, which ran twice. The hand-off views,
+the checks and the sign-off run took 50 minutes more.
+
+Every stage that writes a database or a hand-off view runs at 8 threads
+(LAYOUT_THREADS in the Makefile), whatever THREADS is given, because the
+placer, repair and router give another layout at another thread count.
+THREADS sets only the checks and the sign-off run.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make gds`, `make drop` (the flow's own static
 drop analysis on the placed database), `make clocks`, `make check-floorplan`,
 `make scan-shift`, `make xcheck`, `make slvt-share`, `make bench-probes`,
-`make mutant-proof`, `make handoff` and `make early`. `build/` holds every
+`make mutant-proof`, `make handoff`, `make power-groups` and `make early`. `build/` holds every
 result, and each stage is redone when the content of its inputs changes.
 
 ## Documents
