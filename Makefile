@@ -120,12 +120,18 @@ drop: $(DROP_DB) flow/drop.tcl
 clocks: $(RESULTS)/final.odb flow/clock_report.tcl
 	CLOCK_DB=$< $(STAGE) flow/clock_report.tcl > $(REPORTS)/clocks.rpt 2>&1 || { tail -20 $(REPORTS)/clocks.rpt; exit 1; }
 
-# The floorplan and scan check holds the placed database to the outline, keep-outs, pin sides, ring pin
-# match, macro orientation and scan chains.
-check-floorplan: $(RESULTS)/place.odb
-	CHECK_DB=$(RESULTS)/place.odb openroad -no_init -threads 1 -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
-	  || { grep -E "FAIL|check" $(LOGS)/check_floorplan.log; exit 1; }
-	@grep -E "^(outline|utilization|scan flops|floorplan check)" $(LOGS)/check_floorplan.log
+# The floorplan and scan check holds a database to the outline, keep-outs, pin sides, ring pin match, macro
+# orientation and scan chains. The tree stage orders the chains again by clock leaf, so the sign-off runs it on
+# the final database as well as the placed one.
+FLOORPLAN_DB ?= $(RESULTS)/place.odb
+
+check-floorplan: $(FLOORPLAN_DB)
+	CHECK_DB=$(FLOORPLAN_DB) openroad -no_init -threads 1 -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DB))).log 2>&1 \
+	  || { grep -E "FAIL|check" $(LOGS)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DB))).log; exit 1; }
+	@grep -E "^(outline|utilization|scan flops|floorplan check)" $(LOGS)/check_floorplan_$(basename $(notdir $(FLOORPLAN_DB))).log
+
+final-check-floorplan: $(RESULTS)/final.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(RESULTS)/final.odb
 
 early: $(RESULTS)/place.odb
 	signoff run signoff/cac.toml --early $(RESULTS)/place.odb -j $(THREADS)
@@ -231,10 +237,10 @@ ci:
 # every corner. Each step runs even when an earlier one fails; the command lists its misses against
 # signoff/pending, and the last line counts the steps.
 FINAL = $(RESULTS)/final.odb
-SIGNOFF_STEPS = gds handoff clocks check-floorplan final-scan-shift final-slvt-share xcheck bench-probes mutant-proof \
+SIGNOFF_STEPS = gds handoff clocks check-floorplan final-check-floorplan final-scan-shift final-slvt-share xcheck bench-probes mutant-proof \
   signoff-run power-groups model-accuracy ring-closure pin-match
 
-.PHONY: signoff final-scan-shift final-slvt-share signoff-run
+.PHONY: signoff final-check-floorplan final-scan-shift final-slvt-share signoff-run
 
 final-scan-shift: $(FINAL)
 	$(MAKE) --no-print-directory scan-shift CHECK_DB=$(FINAL)

@@ -38,11 +38,12 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-puts "utilization: [format %.1f $utilization]% (cells, taps and macros over the core)"
+puts "utilization: [format %.1f $utilization]% (cells, taps and macros over the core, fillers left out)"
 if {$utilization > 60.0} { fail "utilization [format %.1f $utilization]% is over 60%" }
 
 # MACROS
@@ -156,7 +157,7 @@ if {$placed ne $names} { fail "the west ring pins are not in the order valid, da
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through SI and QN of its flops to scan_out[i]. The next link is searched
-# through the buffers and inverters that repair may have put on a net, up to four deep.
+# through the buffers, inverters and hold delay cells that repair may have put on a net, up to eight deep.
 proc next_on_chain {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -165,7 +166,7 @@ proc next_on_chain {net depth} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} { lappend found [list flop $inst] }
-    if {$depth < 4 && [regexp {^(BUF|INV|HB)} $master]} {
+    if {$depth < 8 && [regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [concat $found [next_on_chain [$output getNet] [expr {$depth + 1}]]]

@@ -165,9 +165,9 @@ needs = ["build/flow/results/place.odb"]
 [[fault]]
 name = "swapped_scan_links"
 build = "openroad -no_init -threads 1 -exit tests/cases/faults/swap_scan_links.tcl"
-command = "make scan-shift CHECK_DB=build/flow/results/place.odb"
+command = "make scan-shift CHECK_DB=build/flow/results/final.odb"
 says = "not scan_out"
-needs = ["build/flow/results/place.odb"]
+needs = ["build/flow/results/final.odb"]
 
 [[fault]]
 name = "cells_swapped_to_slvt"

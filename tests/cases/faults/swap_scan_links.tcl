@@ -1,5 +1,6 @@
-# Deliberate test fault: the scan inputs of two flops on chains 2 and 5 are swapped, so each chain runs on into the other.
-read_db build/flow/results/place.odb
+# Deliberate test fault: the scan inputs of two flops on chains 2 and 5 of the final database are swapped, so each
+# chain runs on into the other.
+read_db build/flow/results/final.odb
 set block [ord::get_db_block]
 
 # The tenth flop down a chain, past any buffers on its links.
@@ -37,4 +38,4 @@ $first disconnect
 $second disconnect
 $first connect $second_net
 $second connect $first_net
-write_db build/flow/results/place.odb
+write_db build/flow/results/final.odb
