@@ -428,8 +428,11 @@ the chip must meet the same:
 
 * scan_en changes only between shift and capture, never while a pattern
   shifts or captures.
-* A change starts at the port no earlier than a rising edge of core_clk and
-  at most 500 ps after it.
+* A change starts at the port no earlier than the mean core_clk arrival at
+  the block's registers after a rising edge, and at most 500 ps after it.
+  This is the footing of every other port budget (see the table of clock
+  latencies under Port budgets), so the scan_en tree needs no hold delay
+  for the block's insertion delay.
 * The next active edge of either clock comes at least 10 ns after that edge.
   At the 100 MHz shift clock this is one shift period.
 

@@ -438,6 +438,14 @@ stitched by location after global placement into 16 chains, 15 on core_clk and
 SDFH has only a QN output, so the chains invert. No chain ends on the first
 stage of a synchronizer.
 
+The tree stage orders the chains again once the leaves are placed and before
+hold repair. The flops of one leaf net are consecutive, the 15 core_clk chains
+take equal shares of the leaves from west to east, and the leaves of a chain
+are ordered to keep it short between its two pins. A hop between two flops of
+one leaf then needs no hold delay, because the SDFH scan input has a negative
+hold time at FF. A hop that changes leaf still sees the skew between the two
+branches, so it may need one.
+
 The platform's don't-use list bars ``SDF*``, ``ICG*`` and the ``*xp*`` cells.
 The flow frees SDFH for the scan swap, ICGx1 to ICGx4 for the gates and the HB
 delay cells for hold repair.
