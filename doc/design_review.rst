@@ -250,7 +250,9 @@ The first full pass (route-01) was reviewed against the requirements and the
 sign-off results. Seven findings followed. Two changed the RTL after freeze,
 each with the route-01 report as its reason. R29 and R30 came later, from
 the slew misses of route-05 and route-06, and R31 and R32 from the review of
-release 1.0, whose rebuild gave a layout of its own with 3.4 ps of hold.
+release 1.0, whose rebuild gave a layout of its own with 3.4 ps of hold. R33
+came from the count of hold delay cells in that rebuild, and release 1.1
+carries its fix.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +375,22 @@ release 1.0, whose rebuild gave a layout of its own with 3.4 ps of hold.
        front of every endpoint under 10 ps of hold at FF on the extracted
        layout, in either mode, and reroutes.
      - repeat-01 sign-off hold at FF
+   * - R33
+     - The chains were ordered at global placement, before any tree, so
+       neighbours in a chain often hung on different leaves, one behind a
+       clock gate and one free. A Q to SI hop has no logic to cover the skew
+       between two branches, so the tree stage's hold repair added 6,826
+       delay cells in route-08, 5,276 of them driving a scan input, and the
+       block spent about a seventh of its cells on hold. The worst endpoint
+       before repair was a synchronizer's SE pin, because scan_en's minimum
+       counted from the ideal clock edge.
+     - Medium
+     - The tree stage orders the chains again by clock leaf before hold
+       repair (flow/scan_order.tcl), and scan_en counts from the mean clock
+       arrival like every other port. The floorplan and scan check and the
+       swapped_scan_links fault read the final database.
+     - route-09 and repeat-02: 2,726 delay cells in the tree stage, 782 of
+       them on a scan input; the release 1.1 sign-off
 
 .. list-table:: Surviving mutants
    :header-rows: 1

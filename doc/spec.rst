@@ -952,3 +952,42 @@ NumCand 6 would already give about 51,600. NumCand is therefore 5, the plus
 shape of the candidate table. The pull-in range per row is then one pixel in
 one axis at a time, and throughput does not change. The figures for NumCand 5
 after placement replace these estimates in runs/ once that run is done.
+
+Size after area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's 6,000 hold buffers assumed chains ordered before the tree. Release
+1.1 orders them by clock leaf (`Clocks, resets and test`_), and its final
+database holds 46,761 standard cells at NumCand 5, without taps, end caps and
+fillers (route-10). Of these, 3,006 are delay cells and 4,680 buffers, against
+7,165 and 4,673 in release 1.0.1's 50,913. Placement gives 41,962 cells, so
+the tree, hold repair and the ECO stages add 4,799.
+
+By the same rule, NumCand is the count that comes nearest 50,000 placed cells
+after placement and hold repair. We estimate the other counts from the runs on
+record. The two placements (place-01 at NumCand 9, place-02 at NumCand 5) give
+47,769 and 43,715 cells, or about 1,010 placed cells a candidate. We take the
+cells added after placement as the same at every count, since they serve the
+SRAM inputs, the chains, the ports and the tree rather than the candidates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NumCand
+     - Placed cells after recovery
+   * - 5
+     - 46,761 (route-10)
+   * - 6
+     - about 47,800
+   * - 7
+     - about 48,800
+   * - 8
+     - about 49,800
+   * - 9
+     - about 50,800
+
+NumCand 8 (the 3 by 3 square less its diagonal step (-1, -1)) would come
+nearest 50,000. The synthesis runs on record cost a candidate 870 cells,
+which would give about 49,400 at NumCand 8 and 50,200 at NumCand 9. We give
+the placed figure, since the rule counts placed cells. NumCand stays 5 in
+release 1.1, so these are estimates and no run has placed NumCand 8.

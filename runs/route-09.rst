@@ -70,7 +70,7 @@ threads, beside route-08: the release commit e5e78d9 with the scan order of
      - -17.4 ps
    * - Cells swapped to SLVT by the ECO
      - 64
-     - 96
+     - 95
    * - Setup at SS / hold at FF, final stage
      - +10.9 / +10.6 ps
      - +13.4 / +9.8 ps

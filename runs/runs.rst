@@ -217,5 +217,15 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - +9.8 (sign-off)
      - 0
      - 0 router markers, DRC passes; slew 359.9 ps on one delay cell's output
-     - 46,761 (96 swapped to SLVT)
+     - 46,761 (95 swapped to SLVT)
+     - 57%
+   * - repeat-02 (A and B)
+     - 8165af7, flow aec3a19, two rebuilds from empty build folders
+     - final, GDS and hand-off views, equal byte for byte in A and B
+     - +13.4 (flow); -17.4 before the ECO
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0 router markers after eco_route's first attempt
+     - 46,761 (95 swapped to SLVT)
      - 57%
