@@ -679,9 +679,9 @@ powers for the analysis) and 20 to 25 mW in logic by the plan. Over
 counted, so the densest current is drawn under the two statistics columns.
 
 The sign-off power analysis runs at TT with the workload run's activity, and
-its total adds three parts, shown here for route-08 (``make power-groups``):
+its total adds three parts, shown here for route-10 (``make power-groups``):
 
-.. list-table:: Sign-off power by group, route-08
+.. list-table:: Sign-off power by group, route-10
    :header-rows: 1
    :widths: 50 16 34
 
@@ -689,7 +689,7 @@ its total adds three parts, shown here for route-08 (``make power-groups``):
      - mW
      - Source
    * - Clock network (tree buffers and clock gates)
-     - 3.88
+     - 3.87
      - Cell Liberty, workload activity
    * - Flops
      - 0.61
@@ -698,7 +698,7 @@ its total adds three parts, shown here for route-08 (``make power-groups``):
      - 0.56
      - Cell Liberty, workload activity
    * - Standard cells
-     - 5.05
+     - 5.04
      - Sum of the three rows above
    * - SRAMs by their Liberty tables (est.)
      - 52.42
@@ -707,7 +707,7 @@ its total adds three parts, shown here for route-08 (``make power-groups``):
      - 34.00
      - 8 + 8 x 3 + 2 mW
    * - Sign-off total (est.)
-     - 91.47
+     - 91.46
      - All three groups
 
 The two SRAM rows describe the same ten macros, so the sign-off total counts

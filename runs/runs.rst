@@ -229,3 +229,13 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - 0 router markers after eco_route's first attempt
      - 46,761 (95 swapped to SLVT)
      - 57%
+   * - route-10
+     - 8165af7, flow 8d8fec0, from an empty build folder
+     - final and GDS, make signoff, sign-off PASS (release 1.1)
+     - +13.4 (sign-off); -17.4 before the ECO
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 router markers, DRC passes; slew passes (worst 316.3 ps)
+     - 46,761 (95 swapped to SLVT)
+     - 57%

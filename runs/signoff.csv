@@ -1,16 +1,16 @@
 name,figure,value
 cac,bench_align_loop_cycles,12
 cac,bench_pixels_per_cycle,8
-cac,cell_area_um2,8049.78
+cac,cell_area_um2,7624.68
 cac,core_area_um2,22762.6
 cac,die_area_um2,23464.3
 cac,excepted_endpoints,340
 cac,exceptions,10
-cac,hold_slack_ns,0.010646
+cac,hold_slack_ns,0.009844
 cac,max_delays_ns,6
 cac,period_ns,1
-cac,power_mw,91.4717
-cac,setup_slack_ns,0.010943
+cac,power_mw,91.461
+cac,setup_slack_ns,0.013431
 cac,synth_cells,42372
 cac,timed_endpoints,39990
-cac,wire_length_um,395912
+cac,wire_length_um,406716
