@@ -121,5 +121,18 @@ Figures
      - +10.6 ps
      - +9.8 ps
 
-The two rebuilds did not run the sign-off command. The release run of the
-same flow does (route-10).
+After the views were committed, A's checkout moved to 8d8fec0 and ran
+``make signoff THREADS=6`` on its build, so that only the views' SDC and
+the checks ran again. 14 of its 15 steps passed. The sign-off run failed only
+the record, which still held release 1.0.1's figures:
+
+::
+
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 7624.7, recorded as 8049.8 (within 161)
+           fail wire_length_um: 4.0672e+05, recorded as 3.9591e+05 (within 7.92e+03)
+   SIGNOFF FAIL cac (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+Its slew check passed, with the worst pin at 316.3 ps, and its faults check
+caught the swapped_scan_links fault on the final database. B ran no checks.
+The release run of the same flow records the figures (route-10).
