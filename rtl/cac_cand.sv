@@ -52,6 +52,7 @@ module cac_cand (
   logic         fifo_holds;
   logic [63:0]  fifo_head;
   logic         pop;
+  logic         head_ready;
   logic         hop_gclk;
 
   // ACTIVE THRESHOLDS
@@ -176,20 +177,23 @@ module cac_cand (
   end
 
   // RING HOP
-  // A record from the west always wins, so the local head leaves only in a free slot.
-  assign pop = fifo_holds & ~ring_w_valid;
+  // A record from the west always wins, so the local head leaves only in a free slot. The hop leaves reset
+  // a cycle ahead of the queue, which still holds records from before the reset in that cycle, so the head
+  // counts only while the unit's own reset is high.
+  assign pop        = fifo_holds & ~ring_w_valid;
+  assign head_ready = fifo_holds & rst_n;
 
   always_ff @(posedge clk) begin
     if (!ring_rst_n) begin
       ring_e_valid <= 1'b0;
     end else begin
-      ring_e_valid <= ring_w_valid | fifo_holds;
+      ring_e_valid <= ring_w_valid | head_ready;
     end
   end
 
   cac_clock_gate u_hop_gate (
     .clk     (clk),
-    .enable  (ring_w_valid | fifo_holds | ~ring_rst_n),
+    .enable  (ring_w_valid | head_ready | ~ring_rst_n),
     .scan_en (scan_en),
     .gclk    (hop_gclk)
   );
