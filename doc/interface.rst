@@ -125,6 +125,9 @@ driven from a register.
      -
      - Scan chain outputs
 
+pix_sol and pix_sos are ignored while pix_valid is 0, and lay_sol and lay_sos
+while lay_valid is 0.
+
 Pixel stream
 ------------
 
@@ -158,7 +161,9 @@ Swath rules
 -----------
 
 These rules are the user's. The block checks the ones it can and sets a status
-bit when one is broken.
+bit when one is broken. After LEAD_ERROR or FRAME_ERROR, local records, counter
+updates, the offset and further error bits are not defined until the next
+lay_sos. Records from the west still pass.
 
 * lay_sos of a swath comes at least 16 cycles after the last pixel beat of the
   swath before it (or at any time after reset).
@@ -182,11 +187,11 @@ bit when one is broken.
 
 A swath opens at pix_sos. From lay_sos until pix_sos the swath is closed, and
 pixel beats without pix_sos are ignored. The layout beats of a swath are
-accepted from its lay_sos on. A new lay_sos closes the open swath. After either
-reset the swath is closed, and layout beats are ignored until lay_sos. A
-pix_sos opens a swath only after a lay_sos that the block has taken since its
-last reset. An earlier pix_sos is ignored with every pixel beat of its swath. STATUS
-shows SWATH_OPEN.
+accepted from its lay_sos on. A new lay_sos closes the open swath. After a core
+reset the swath is closed, and layout beats are ignored until lay_sos. An APB
+reset alone leaves the swath as it is. A pix_sos opens a swath only after a
+lay_sos that the block has taken since its last core reset. An earlier pix_sos
+is ignored with every pixel beat of its swath. STATUS shows SWATH_OPEN.
 
 Classification
 --------------
@@ -281,7 +286,7 @@ Timing of the alignment loop:
 * A row with G < G_min sets GAP_ERROR. Its groups 0 to 7-G use the old offset,
   and later groups the new one. Each group is scored at the offset that it
   used, and the offset after that row moves from the one used by its last
-  group.
+  group. The range test of that row also uses the offset of its last group.
 
 Difference lanes
 ----------------
@@ -369,10 +374,11 @@ ring_e is driven from one register. In every cycle:
 
 Records from the west always pass, so a local record waits while the ring is
 busy. A flagged group enters the FIFO 2 cycles after its class join and can
-leave on ring_e 3 cycles after it at the earliest. When a new record finds the
-FIFO holding 16 records it is dropped, even if the oldest leaves in the same
-cycle. DROP_COUNT then adds one and STATUS.DROP is set. Records that are not dropped leave in order.
-ring_e_data holds its last value while ring_e_valid is 0.
+leave on ring_e 3 cycles after it at the earliest. A record that would enter
+the FIFO in cycle t is dropped when the FIFO held 16 records in cycle t-1, even
+if the oldest of them leaves on ring_e in cycle t. DROP_COUNT then adds one and
+STATUS.DROP is set. Records that are not dropped leave in order. Outside a core
+reset, ring_e_data holds its last value while ring_e_valid is 0.
 
 Registers
 ---------
@@ -380,8 +386,11 @@ Registers
 APB3, 32 bits, byte addresses. Every transfer has at least one wait state:
 pready, prdata and pslverr come from registers. Registers on the APB side
 answer in the cycle after the access phase starts. Registers on the core side
-are reached through a handshake to core_clk and answer some apb_clk cycles
-later. An address not in the table answers with pslverr and reads 0.
+are reached through a handshake to core_clk and answer within 8 apb_clk cycles
+after the access phase starts. HIST_DATA answers within 8 apb_clk cycles after
+the first cycle without a pixel at the class join that comes at least 16
+core_clk cycles after its access phase starts. An address not in the table
+answers with pslverr and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +461,9 @@ later. An address not in the table answers with pslverr and reads 0.
      - core
      - Byte j of DARKn is D[4n+j]; reset 0xFFFFFFFF
 
+A read of STATUS, DROP_COUNT or OFFSET whose access phase starts 40 or more
+core_clk cycles after the beat at the ports that changed it shows the change.
+
 apb_prdata is 0 in the answer to a write and to any transfer that ends with
 pslverr. Unused register bits read 0 and ignore writes. A write to a read-only register
 and a read of CONTROL complete without error and change nothing.
@@ -470,7 +482,8 @@ pair of resets either reset may be asserted alone at any time.
 From the first rising edge of core_clk at which core_rst_n is low, and while
 it stays low:
 
-* pixel, layout and ring inputs are ignored, and ring_e_valid is 0;
+* pixel, layout and ring inputs are ignored, and ring_e_valid and ring_e_data
+  are 0;
 * the FIFO empties, DROP_COUNT and STATUS clear, the thresholds return to 255,
   BAND and INIT_OFFSET to 0, and the offset to (0, 0);
 * the histograms keep their contents, except for a word whose update was in
@@ -495,14 +508,14 @@ transfer to a core-side register whose access phase starts while CORE_READY is
 0 ends after one wait state with pslverr and has no effect.
 
 A core reset while a core-side transfer waits for its answer ends that
-transfer with pslverr. A write cut so may or may not have taken effect, and
-if it did, it took effect before the reset began. The one exception is an
-answer that had already left the core side before the reset began. That
-transfer ends normally with its answer. The answer takes 4 to 6 apb_clk
-cycles to reach the APB side, so the exception applies only to a core reset
-that begins within that time after the core side answered. An APB reset cuts the transfer on the APB side. A
-write then may or may not take effect on the core side, and a read has no
-effect.
+transfer with pslverr within 8 apb_clk cycles after the reset begins. A write
+cut so may or may not have taken effect, and if it did, it took effect before
+the reset began. The one exception is an answer that had already left the
+core side before the reset began. That transfer ends normally with its answer.
+The answer takes 4 to 6 apb_clk cycles to reach the APB side, so the exception
+applies only to a core reset that begins within that time after the core side
+answered. An APB reset cuts the transfer on the APB side. A write then may or
+may not take effect on the core side, and a read has no effect.
 
 Requests on one resource
 ------------------------
@@ -519,6 +532,10 @@ Requests on one resource
    * - Counter read or write, or clear, against pixel traffic
      - The access takes one cycle without a pixel; pixels are ordered around
        it by arrival (see `Statistics`_).
+   * - Counter read or write against a clear sweep
+     - The access takes one cycle without a pixel, ahead of the sweep. A word
+       that the sweep has not yet reached is cleared after the access, so a
+       write there is lost.
    * - Threshold or BAND write against pix_sos
      - A write that has ended on APB before pix_sos reaches the ports takes
        effect for that swath. A write whose access phase starts after pix_sos
