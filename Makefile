@@ -202,6 +202,24 @@ bench-probes: $(RTL) $(PROBE_MODELS)
 	echo "bench-probes: $$failed of $(words $(PROBE_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
+# The one-cycle core reset bench on its own. Sign-off runs it only under coverage and mutants, so the ring
+# hop fault needs a command of its own.
+RING_RESET_BENCH = tests/cases/ring/cac_ring_reset_tb.sv
+
+.PHONY: ring-reset
+
+ring-reset: $(RTL) $(RING_RESET_BENCH)
+	@mkdir -p $(CHECKS)/ring_reset
+	verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+	  --top-module cac_ring_reset_tb -o bench --Mdir $(CHECKS)/ring_reset/obj \
+	  $(RTL) $(CELL_MODELS) $(RING_RESET_BENCH) > $(CHECKS)/ring_reset/build.log 2>&1 \
+	  || { grep -m 5 "%Error" $(CHECKS)/ring_reset/build.log; exit 1; }
+	$(CHECKS)/ring_reset/obj/bench +verilator+seed+1 > $(CHECKS)/ring_reset/run.log 2>&1 || true
+	@grep -E "^(NOTE [a-z_]+: [0-9]+ misses|BENCH FAIL)" $(CHECKS)/ring_reset/run.log | head -8
+	@if grep -q "^BENCH PASS" $(CHECKS)/ring_reset/run.log && ! grep -q -E "BENCH FAIL|%Error" $(CHECKS)/ring_reset/run.log; \
+	then echo "ring-reset: pass"; else echo "ring-reset: FAIL"; exit 1; fi
+
 slvt-share: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_DB) SLVT_LIMIT=$(SLVT_LIMIT) openroad -no_init -threads 1 -exit flow/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1 \

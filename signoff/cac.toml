@@ -219,6 +219,12 @@ command = "make bench-probes"
 says = "thresholds not staged a cycle before"
 
 [[fault]]
+name = "ring_hop_port_reset"
+patch = "tests/cases/faults/ring_hop_port_reset.patch"
+command = "make ring-reset"
+says = "ring-reset: FAIL"
+
+[[fault]]
 name = "model_arc_shifted"
 build = "python3 tests/cases/handoff/shift_model_arc.py handoff/cac_ss.lib"
 command = "make model-accuracy"
@@ -236,3 +242,9 @@ name = "ring_pins_swapped"
 build = "python3 tests/cases/handoff/swap_ring_pins.py handoff/cac.lef"
 command = "make pin-match"
 says = "pin match: FAIL"
+
+# EXTRA BENCHES
+[[extra_bench]]
+top = "cac_ring_reset_tb"
+files = ["tests/cases/ring/cac_ring_reset_tb.sv"]
+plusargs = ["+test=ring_reset"]
