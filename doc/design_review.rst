@@ -252,7 +252,8 @@ each with the route-01 report as its reason. R29 and R30 came later, from
 the slew misses of route-05 and route-06, and R31 and R32 from the review of
 release 1.0, whose rebuild gave a layout of its own with 3.4 ps of hold. R33
 came from the count of hold delay cells in that rebuild, and release 1.1
-carries its fix.
+carries its fix. R34 came from a one-cycle core reset applied to release 1.1,
+and release 1.2 carries its fix.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +392,19 @@ carries its fix.
        swapped_scan_links fault read the final database.
      - route-09 and repeat-02: 2,726 delay cells in the tree stage, 782 of
        them on a scan input; the release 1.1 sign-off
+   * - R34
+     - After a one-cycle core reset, a record queued before the reset left on
+       ring_e in the first cycle after it. The ring hop takes the port reset
+       and left reset a cycle before the candidate unit, whose registered
+       reset (R22) clears the FIFO only on that edge. The same happened with
+       the FIFO empty and a flagged group in the stage in front of it.
+     - High
+     - The FIFO head counts in the hop's valid and in its clock gate enable
+       only while the unit's own reset is high. The input registers, the only
+       other registers on the port reset, load port inputs alone.
+     - tests/cases/ring/cac_ring_reset_tb.sv under coverage and mutants, and
+       make ring-reset; it fails with
+       tests/cases/faults/ring_hop_port_reset.patch
 
 .. list-table:: Surviving mutants
    :header-rows: 1

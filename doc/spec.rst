@@ -421,7 +421,10 @@ specification (section Reset). Inside the block it rests on four measures:
   region with a whole cycle to reach its clock gate enables, and the port
   takes the same 500 ps budget as the south data ports. In the first full
   pass the unregistered reset, under a 200 ps budget, was the last setup miss
-  before the ECO (route-01).
+  before the ECO (route-01). The ring hop leaves reset a cycle before the
+  FIFO, which still holds records from before the reset in that cycle, so
+  the hop takes the FIFO head only while the candidate unit's own reset is
+  high.
 * After a core reset alone the block ignores pixel and layout beats until the
   next lay_sos and pix_sos, because the row, slot and column counters cannot
   come back into step mid-swath. STATUS.SWATH_OPEN stays 0 until then.
