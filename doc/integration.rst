@@ -92,9 +92,9 @@ Clock entry
 core_clk enters every copy at the southwest corner of its south edge, from
 the chip's clock spine beneath the array. The block's own tree reaches every
 flop and SRAM clock pin from there. The clock script measured this tree on
-the extracted route-10 database:
+the extracted route-11 database:
 
-.. list-table:: core_clk tree inside the block (route-10)
+.. list-table:: core_clk tree inside the block (route-11)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -102,14 +102,14 @@ the extracted route-10 database:
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 321.8
-     - 68.2
+     - 322.1
+     - 70.9
    * - TT
-     - 267.6
-     - 64.6
+     - 268.8
+     - 65.4
    * - FF
-     - 242.2
-     - 65.1
+     - 244.0
+     - 66.8
 
 The Liberty models carry this insertion inside their arcs. They must be timed
 with propagated clocks. With an ideal clock, OpenSTA takes the model's own
@@ -226,7 +226,7 @@ The block was closed with a BUFx4 driving every data input, a BUFx8 driving
 each clock, and 2 fF on every output.
 
 Hold inside the block is met with the 8 ps hold uncertainty and 9.8 ps to
-spare at FF on the worst register-to-register path (sign-off of route-10).
+spare at FF on the worst register-to-register path (sign-off of route-11).
 The flow's last routing step puts a delay cell in front of every endpoint
 under 10 ps on the extracted layout, so every layout of the flow keeps that
 much, and a rebuild gives this same layout. The chip may take up to 5 ps of
@@ -240,7 +240,7 @@ that the ring-closure check prints. In scan shift both clocks run at
 The hand-off SDC writes the reference of these budgets as the clock pin of
 one register that lies near the mean arrival at every corner, and its head
 gives the mean arrival that the budgets assume. For the functional mode on
-the final database of route-10 these were:
+the final database of route-11 these were:
 
 .. list-table:: Clock latency assumed by the port budgets
    :header-rows: 1
@@ -250,40 +250,40 @@ the final database of route-10 these were:
      - core_clk (ps)
      - apb_clk (ps)
    * - SS
-     - 277.5
-     - 125.4
+     - 273.8
+     - 126.5
    * - TT
-     - 223.3
-     - 97.3
+     - 221.4
+     - 98.4
    * - FF
-     - 196.0
-     - 82.8
+     - 195.1
+     - 83.9
 
-The shift-mode SDC gives its own means, 285.6 ps for core_clk at SS.
+The shift-mode SDC gives its own means, 287.5 ps for core_clk at SS.
 
 Power
 -----
 
-The sign-off run of route-10 gave 91.5 mW at TT with the activity of the
+The sign-off run of route-11 gave 91.6 mW at TT with the activity of the
 bench's sustained workload, 8 pixels a cycle. That total counts the SRAMs
 twice, once by their Liberty tables and once by the specification's
 estimates, so a chip budget should take the standard cells and one of the
 two SRAM figures:
 
-.. list-table:: Power by group, route-10 sign-off
+.. list-table:: Power by group, route-11 sign-off
    :header-rows: 1
    :widths: 60 40
 
    * - Group
      - mW
-   * - Standard cells (clock network 3.87, flops 0.61, other logic 0.56)
-     - 5.04
+   * - Standard cells (clock network 4.00, flops 0.61, other logic 0.60)
+     - 5.21
    * - SRAMs by their Liberty tables (est.)
      - 52.42
    * - SRAMs by the specification's estimates (est.)
      - 34.00
    * - Sign-off total (est.)
-     - 91.46
+     - 91.63
 
 Every SRAM figure rests on their typical-only views or on the estimates, and
 is an estimate. The block specification derives the estimates and gives the
@@ -307,9 +307,9 @@ routes above M7.
 The specification allows 2% of static drop per rail from bump to cell. The
 block's share, 1.5% (10.5 mV at the typical 0.7 V), counts from its M9 pads,
 and the chip's grid adds its own share of 0.5% (3.5 mV) on top, from the
-bumps to the pads. Sign-off read 1.05% on VDD and 1.13% on VSS for the block
-in route-10. The figure rests on the estimated SRAM powers and is an
-estimate.
+bumps to the pads. Sign-off holds the block to its 1.5%, and read 1.05% on
+VDD and 1.13% on VSS in route-11. The figure rests on the estimated SRAM
+powers and is an estimate.
 
 Hand-off views
 --------------

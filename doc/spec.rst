@@ -682,9 +682,9 @@ powers for the analysis) and 20 to 25 mW in logic by the plan. Over
 counted, so the densest current is drawn under the two statistics columns.
 
 The sign-off power analysis runs at TT with the workload run's activity, and
-its total adds three parts, shown here for route-10 (``make power-groups``):
+its total adds three parts, shown here for route-11 (``make power-groups``):
 
-.. list-table:: Sign-off power by group, route-10
+.. list-table:: Sign-off power by group, route-11
    :header-rows: 1
    :widths: 50 16 34
 
@@ -692,16 +692,16 @@ its total adds three parts, shown here for route-10 (``make power-groups``):
      - mW
      - Source
    * - Clock network (tree buffers and clock gates)
-     - 3.87
+     - 4.00
      - Cell Liberty, workload activity
    * - Flops
      - 0.61
      - Cell Liberty, workload activity
    * - Other logic
-     - 0.56
+     - 0.60
      - Cell Liberty, workload activity
    * - Standard cells
-     - 5.04
+     - 5.21
      - Sum of the three rows above
    * - SRAMs by their Liberty tables (est.)
      - 52.42
@@ -710,13 +710,13 @@ its total adds three parts, shown here for route-10 (``make power-groups``):
      - 34.00
      - 8 + 8 x 3 + 2 mW
    * - Sign-off total (est.)
-     - 91.46
+     - 91.63
      - All three groups
 
 The two SRAM rows describe the same ten macros, so the sign-off total counts
 them twice. The standard cells draw about 5 mW, a fifth of the planning
 figure for logic, and three quarters of it is the clock network. The block
-as a whole draws about 39 mW with the SRAM estimates, or about 57 mW by the
+as a whole draws about 39 mW with the SRAM estimates, or about 58 mW by the
 SRAM views' own tables. Every figure with an SRAM in it rests on their
 typical-only views or on the estimates, and is an estimate.
 
@@ -959,12 +959,13 @@ after placement replace these estimates in runs/ once that run is done.
 Size after area recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan's 6,000 hold buffers assumed chains ordered before the tree. Release
-1.1 orders them by clock leaf (`Clocks, resets and test`_), and its final
-database holds 46,761 standard cells at NumCand 5, without taps, end caps and
-fillers (route-10). Of these, 3,006 are delay cells and 4,680 buffers, against
-7,165 and 4,673 in release 1.0.1's 50,913. Placement gives 41,962 cells, so
-the tree, hold repair and the ECO stages add 4,799.
+The plan's 6,000 hold buffers assumed chains ordered before the tree. Since
+release 1.1 the chains are ordered by clock leaf (`Clocks, resets and test`_).
+The final database of release 1.2 holds 47,244 standard cells at NumCand 5,
+without taps, end caps and fillers (route-11). Of these, 3,405 are delay
+cells and 4,501 buffers, against 7,165 and 4,673 in release 1.0.1's 50,913.
+Placement gives 42,076 cells, so the tree, hold repair and the ECO stages add
+5,168.
 
 By the same rule, NumCand is the count that comes nearest 50,000 placed cells
 after placement and hold repair. We estimate the other counts from the runs on
@@ -979,18 +980,18 @@ SRAM inputs, the chains, the ports and the tree rather than the candidates.
    * - NumCand
      - Placed cells after recovery
    * - 5
-     - 46,761 (route-10)
+     - 47,244 (route-11)
    * - 6
-     - about 47,800
+     - about 48,300
    * - 7
-     - about 48,800
+     - about 49,300
    * - 8
-     - about 49,800
+     - about 50,300
    * - 9
-     - about 50,800
+     - about 51,300
 
 NumCand 8 (the 3 by 3 square less its diagonal step (-1, -1)) would come
 nearest 50,000. The synthesis runs on record cost a candidate 870 cells,
-which would give about 49,400 at NumCand 8 and 50,200 at NumCand 9. We give
-the placed figure, since the rule counts placed cells. NumCand stays 5 in
-release 1.1, so these are estimates and no run has placed NumCand 8.
+which would give about 49,900 at NumCand 8 and 50,700 at NumCand 9, so both
+costs point to NumCand 8. NumCand stays 5 in release 1.2, so these are
+estimates and no run has placed NumCand 8.

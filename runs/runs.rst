@@ -239,3 +239,23 @@ measured yet. Cells are placed standard cells without taps and end caps.
      - 0 router markers, DRC passes; slew passes (worst 316.3 ps)
      - 46,761 (95 swapped to SLVT)
      - 57%
+   * - route-11
+     - 7f21d4e (ring hop repair), flow from an empty build folder; sign-off at f979f78
+     - final and GDS, make signoff, sign-off PASS (release 1.2)
+     - +11.3 (sign-off); -5.2 before the ECO
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 router markers, DRC passes; slew passes (worst 300.5 ps)
+     - 47,244 (72 swapped to SLVT)
+     - 57%
+   * - repeat-03
+     - a5b053e, flow from an empty build folder
+     - global route, equal to route-11 at every stage; stopped in detailed routing
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - 46,779 after the tree stage
+     - not read
